@@ -21,11 +21,11 @@ GRT_SETTINGS := RCX_RULES GRT_HOLD_MARGIN HOLD_MARGIN
 # DETAILED ROUTE
 export DRT_END_ITERATION := 64
 export DRT_ANTENNA_ROUNDS := 3
-DRT_SETTINGS := DRT_END_ITERATION DRT_ANTENNA_ROUNDS RCX_RULES
+DRT_SETTINGS := DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 # FINISH
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-FINAL_SETTINGS := FILL_CELLS RCX_RULES
+FINAL_SETTINGS := FILL_CELLS
 
 # GDS
 export CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -65,7 +65,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_3_route.log flow/drt.tcl
 
 # FINISH
-$(STAMPS)/final: $(BUILD)/5_route.odb $(SDC_FILES) flow/finish.tcl $(COMMON) FORCE
+$(STAMPS)/final: $(BUILD)/5_eco.odb $(SDC_FILES) flow/finish.tcl $(COMMON) FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINAL_SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final

@@ -21,15 +21,5 @@ check_antennas -report_file $reports/5_route_antennas.txt
 write_db $build/5_route.odb
 
 # TIMING
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set timing $reports/5_route_timing.txt
-set channel [open $timing w]
-puts $channel "detailed route: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
-puts $channel "detailed route: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
-close $channel
-report_check_types -max_slew -max_capacitance -max_fanout >> $timing
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 > $reports/5_route_paths.txt
-puts [read [open $timing]]
+# The routed wires are timed in the ECO stage, on the sign-off command's
+# extraction; the flow's own OpenRCX reading is not printed (see flow/eco.mk).

@@ -7,13 +7,25 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # ROUTED TIMING
-# Parasitics come from the routed wires. Nets that the repair creates or
-# changes fall back to estimates until they are routed below.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of the routed wires come from the sign-off command's extraction,
+# one SPEF per corner (flow/eco.mk). Nets that the repair creates or changes
+# fall back to the flow's estimates until they are routed below.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set timing $reports/5_eco_timing.txt
 set channel [open $timing w]
-puts $channel "before: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
-puts $channel "before: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
+proc eco_figures {channel when} {
+    puts $channel "$when: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+    puts $channel "$when: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [utl::teeStringEnd]
+    puts $channel "$when: [regexp -all -line {\(VIOLATED\)} $text] slew, capacitance or fanout violations"
+    flush $channel
+}
+eco_figures $channel "routed"
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/5_eco_paths_before.txt
 
 # REPAIR
 # Every instance placed now is locked, so only new and resized cells move
@@ -24,7 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -max_utilization 90
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -max_utilization 90
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_passes 100
 
@@ -33,13 +45,27 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
+eco_figures $channel "repaired, changed nets estimated"
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/5_eco_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -digits 3 > $reports/5_eco_hold_paths.txt
+close $channel
+
+set added 0
+set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } else {
         $inst setPlacementStatus LOCKED
     }
 }
+puts "eco: $added cells added, $resized resized"
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -51,7 +77,7 @@ global_connect
 
 # Buffers inserted on routed nets leave split wires with diagonal jogs, which
 # the detailed router refuses (DRT-1010). Every signal wire is dropped and the
-# router runs again on the kept guides, which moves slack by a few ps only.
+# router runs again on the kept guides.
 set dropped 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
@@ -63,21 +89,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: wires dropped on $dropped nets"
 global_route -end_incremental
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_eco_drc.rpt -verbose 1
-repair_antennas -iterations 3 -ratio_margin 30
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
+    if {![repair_antennas -ratio_margin 10]} break
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/5_eco_antennas.txt
-
-# The database is written before extraction, which drops the router's patches.
 write_db $build/5_eco.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts $channel "after: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
-puts $channel "after: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
-close $channel
-report_check_types -max_slew -max_capacitance -max_fanout >> $timing
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 > $reports/5_eco_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -digits 3 > $reports/5_eco_hold_paths.txt
 puts [read [open $timing]]

@@ -5,11 +5,13 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]
 build = "build/wfc"
+# The routed database before the ECO is judged under final = "5_route" for its parasitics.
+final = "6_final"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 # MACROS
 
