@@ -35,6 +35,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# SRAM OUTPUTS
+# A_DOUT allows 64 fF, and its nets run from the macro's edge to registers up to
+# 300 um away; repair_design leaves macro drivers alone. Each connected SRAM
+# output gets a buffer at its pin, legalized below with the other new cells.
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set box [$iterm getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::env(ECO_MACRO_OUT_BUFFER) -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name sram_out_$sram_buffers -net_name sram_out_${sram_buffers}_net
+        incr sram_buffers
+    }
+}
+puts "eco: $sram_buffers SRAM outputs buffered"
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -max_utilization 90
 set_case_analysis 0 [get_ports scan_en]
