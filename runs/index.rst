@@ -62,3 +62,21 @@ before the clock tree.
      - 0 (router); 2 antenna nets
      - 1.254 (70,997 cells)
      - ``03_first_full_pass.rst``
+   * - R6: ECO stage on sign-off parasitics; ``make signoff`` from a clean checkout
+     - ``make signoff``, SIGNOFF FAIL
+     - -0.216 (sign-off)
+     - -0.216 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0 (KLayout DRC); antenna clean
+     - 1.258 (71,465 cells)
+     - ``04_eco_and_whole_signoff.rst``
+   * - R6b: as R6 with a buffer at each SRAM output; ``make signoff`` from the ECO stage
+     - ``make signoff``, SIGNOFF FAIL
+     - -0.240 (sign-off)
+     - -0.240 (sign-off)
+     - +0.051 (sign-off)
+     - 0
+     - 0 (KLayout DRC); antenna clean
+     - 1.264 (71,881 cells)
+     - ``04_eco_and_whole_signoff.rst``
