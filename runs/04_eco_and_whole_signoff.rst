@@ -57,9 +57,10 @@ The figures below are R6b's unless R6 is named.
      rerouted:       0 violations; antenna rounds 16, 1, 0 nets
    final:            71,881 cells without fill (1.264 mm2), 60.71% of the core (R6: 71,465, 60.58%)
 
-The ECO stage's own figures after repair are optimistic for the nets it changed
-(OpenROAD estimates them with no wire, EST-0027); the sign-off figures below are
-the measure.
+The ECO stage's own figures after repair are estimates for the nets it changed
+(OpenROAD falls back to wire-load estimates there, EST-0027), and its SDC budgets
+the ports more strictly than the sign-off command; it read -0.465 ns where sign-off
+read -0.240 ns on the rerouted layout. The sign-off figures below are the measure.
 
 Sign-off
 --------
