@@ -18,7 +18,7 @@ export DESIGN DESIGN_JSON SDC BUILD PLATFORM_DIR LOGS REPORTS
 export TMPDIR := /tmp
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-COMMON := flow/common.tcl $(PLATFORM_DIR)/copied
+COMMON := flow/common.tcl flow/wire_rc.tcl $(PLATFORM_DIR)/copied
 
 # Rewrite a stamp only when the hash of its inputs and settings changes,
 # so that a stage reruns on content, not on dates.
@@ -47,7 +47,7 @@ $(PLATFORM_DIR)/copied: flow/platform.tcl
 	@touch $@
 
 # SYNTHESIS
-$(STAMPS)/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(COMMON) FORCE
+$(STAMPS)/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(PLATFORM_DIR)/copied FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth

@@ -36,6 +36,64 @@ by lane, since the order between lanes is free. The workload run reports a
 throughput of 1,000 sets per 1,000 offered and a latency of 12 cycles from the last
 set at the ports to beat 0 (``signoff run --only bench``).
 
+Operand isolation
+-----------------
+
+Operand isolation cannot be seen at the ports, so the testbench watches the
+operand registers themselves. These probes name registers inside the design, which
+a netlist does not keep, and are built only with ``RTL_PROBES`` defined.
+``tests/run_bench.sh`` defines it. The sign-off command builds the testbench
+without it for its bench, gate-level and mutant runs.
+
+* Lanes: at every ``clk`` falling edge we compare the operands of the stage 5 gain
+  products (``s4_difference``, ``s4_gain``), the stage 8 interpolation products
+  (``s7_step``, ``s7_frac``) and the stage 10 fraction product (``s9_result``) with
+  those of the edge before. While the block is busy with an event in which the lane
+  is disabled, they must not change. The event's first cycle is included, although
+  ``evt_begin`` opens every lane's data clock for one edge to clear the arming
+  state.
+* Divider: ``operand_a`` and ``operand_b`` may change only at a rising edge at which
+  ``start`` is high, that is, when a granted crossing is loaded.
+
+A change fails the run with ``isolation: lane N multiplier operands changed`` or
+``isolation: divider operands changed``. Each run prints the cycles it checked, in
+which a cycle counts once for every disabled lane. From ``tests/run_bench.sh`` on
+the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane cycles
+     - Divider cycles
+   * - ``workload``
+     - 0
+     - 107,278
+   * - ``twolane``
+     - 92,520
+     - 46,267
+   * - ``errors``
+     - 12,336
+     - 110,292
+   * - ``cases``
+     - 211,050
+     - 183,864
+
+The workload enables every lane, so only the divider check has work there. The
+``resets``, ``backpressure`` and ``axi`` runs also enable every lane, and ``idle``
+starts no event.
+
+``tests/isolation_fails.sh`` shows that both checks can fail. It runs the workload
+and two-lane runs on the unmodified RTL, which must pass with nonzero counts, then
+builds two edited copies of ``rtl/`` from the sed scripts in
+``tests/cases/isolation_lane_free/`` and ``tests/cases/isolation_divider_free/``.
+The first drops the lane enable from the lane's data clock gate, so a disabled lane
+loads its operands with the event. The second clocks the divider's operand
+registers on every edge of the hit path clock. Neither edit changes what the
+workload and two-lane runs see at the ports, and without the probes both copies
+pass them. Each copy must fail its run with the matching message. The script builds
+the C++ at ``-O0`` and takes about two minutes.
+
 Coverage and mutants
 --------------------
 

@@ -1,13 +1,6 @@
 source flow/common.tcl
 read_db $build/5_0_clock_tree.odb
 set_wire_parasitics
-
-# CLOCK WIRE MODEL
-# The flow's clock wire model read the tree of an earlier routed run 0.8 ns
-# slower than its extraction, with 0.16 ns of scatter between sinks, so a tree
-# balanced on it fell apart once routed. A quarter of its resistance and
-# capacitance came within 0.17 ns of the extraction with 0.03 ns of scatter.
-set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 set_routing_limits
 set_cell_limits
 global_connect

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/5_route.odb
+read_db $build/$::env(ECO_INPUT).odb
 set_wire_parasitics
 set_routing_limits
 set_cell_limits
@@ -12,7 +12,7 @@ read_constraints $::env(SDC)
 # fall back to the flow's estimates until they are routed below.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-set timing $reports/5_eco_timing.txt
+set timing $reports/$::env(ECO_OUTPUT)_timing.txt
 set channel [open $timing w]
 proc eco_figures {channel when} {
     puts $channel "$when: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
@@ -25,7 +25,7 @@ proc eco_figures {channel when} {
 }
 eco_figures $channel "routed"
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 > $reports/5_eco_paths_before.txt
+    -fields {slew cap fanout} -digits 3 > $reports/$::env(ECO_OUTPUT)_paths_before.txt
 
 # REPAIR
 # Every instance placed now is locked, so only new and resized cells move
@@ -42,7 +42,7 @@ global_route -start_incremental
 # output gets a buffer at its pin, legalized below with the other new cells.
 set sram_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || $::env(ECO_ROUND) > 1} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -70,13 +70,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 eco_figures $channel "repaired, changed nets estimated"
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 > $reports/5_eco_paths.txt
+    -fields {slew cap fanout} -digits 3 > $reports/$::env(ECO_OUTPUT)_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -digits 3 > $reports/5_eco_hold_paths.txt
+    -digits 3 > $reports/$::env(ECO_OUTPUT)_hold_paths.txt
 close $channel
 
 set added 0
 set resized 0
+set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -86,6 +87,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr resized
     } else {
         $inst setPlacementStatus LOCKED
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
     }
 }
 puts "eco: $added cells added, $resized resized"
@@ -98,26 +104,60 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_placement -verbose
 global_connect
 
-# Buffers inserted on routed nets leave split wires with diagonal jogs, which
-# the detailed router refuses (DRT-1010). Every signal wire is dropped and the
-# router runs again on the kept guides.
-set dropped 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr dropped
+# REROUTE
+# Only the nets on new and resized cells lose their wires. A buffer placed on a
+# routed net leaves split wires with diagonal jogs, which the detailed router
+# refuses (DRT-1010), so both halves are among them.
+proc drop_wires {names} {
+    set dropped 0
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        }
+    }
+    return $dropped
+}
+puts "eco: wires dropped on [drop_wires [dict keys $touched]] nets"
+global_route -end_incremental
+if {[dict size $touched] == 0} {
+    write_db $build/$::env(ECO_OUTPUT).odb
+    exit
+}
+
+# The router can stop on a pin without an access point on a net that was not
+# touched (DRT-1231). That instance's nets are dropped too and the router
+# runs again, and after three such stops every signal net is dropped.
+set route_args [list -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+proc route_eco {route_args} {
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        puts "eco: detailed_route stopped: $message"
+        if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+            utl::error FLW 20 "eco: detailed_route failed: $message"
+        }
+        set names {}
+        if {$attempt < 2} {
+            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+            }
+        } else {
+            foreach net [[ord::get_db_block] getNets] { lappend names [$net getName] }
+        }
+        puts "eco: wires dropped on [drop_wires $names] more nets"
     }
 }
-puts "eco: wires dropped on $dropped nets"
-global_route -end_incremental
-set route_args [list -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+route_eco $route_args
 for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
     if {![repair_antennas -ratio_margin 10]} break
-    detailed_route {*}$route_args
+    route_eco $route_args
 }
-check_antennas -report_file $reports/5_eco_antennas.txt
-write_db $build/5_eco.odb
+check_antennas -report_file $reports/$::env(ECO_OUTPUT)_antennas.txt
+write_db $build/$::env(ECO_OUTPUT).odb
 puts [read [open $timing]]

@@ -14,21 +14,28 @@ puts $channel "global route: setup [format %.3f [worst_slack -max]] ns, tns [for
 puts $channel "global route: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
 close $channel
 
-# HOLD REPAIR
-# Extraction after routing read hold up to 0.4 ns worse than the global-route
-# estimate on the short paths into the AXI4-Lite registers and the SRAM inputs,
-# so hold is repaired again here with a wider margin than at the tree. scan_en
-# is lifted so that the chain hops are repaired too.
+# REPAIR ON GLOBAL ROUTES
+# The guides show the detours round the SRAMs that the placement estimate
+# misses, so slew, capacitance and setup are repaired again on them before the
+# detailed router starts. Extraction after routing read hold up to 0.4 ns worse
+# than the global-route estimate on the short paths into the AXI4-Lite
+# registers and the SRAM inputs, so hold gets a wider margin than at the tree.
+# scan_en is lifted for slew and hold, so that its own net and the chain hops
+# are repaired too.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -max_utilization 90
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -max_passes 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 set channel [open $timing a]
-puts $channel "after hold repair: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
-puts $channel "after hold repair: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
+puts $channel "after repair: setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+puts $channel "after repair: hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -min]] ns"
 close $channel
 
 # ANTENNAS

@@ -30,6 +30,7 @@ step model_selftest python3 -m model.wfc_model --selftest
 step model_selftest_fails bash -c '! python3 -m model.wfc_model --selftest-bad'
 step signoff_function signoff run signoff/wfc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step bench_fails tests/run_bench.sh --fails
+step isolation_fails env ISOLATION_BUILD=build/ci/isolation tests/isolation_fails.sh
 step xprop make -C tests/xprop all
 
 # FLOW THROUGH PLACEMENT

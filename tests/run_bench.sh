@@ -9,7 +9,7 @@ if [ "${1:-}" = "--fails" ]; then
   set -- workload
 fi
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 THREADS=4
 PERIOD_NS=9.708
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -19,6 +19,10 @@ if [ -f design.json ]; then
   mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 else
   RTL=(rtl/wfc_pkg.sv $(ls rtl/*.sv | grep -v wfc_pkg.sv))
+fi
+# A modified copy of rtl/ can stand in for it (tests/isolation_fails.sh).
+if [ -n "${BENCH_RTL:-}" ]; then
+  RTL=("${RTL[@]/#rtl\//$BENCH_RTL/}")
 fi
 # The kit's clock gate takes its clock from a specify block that Verilator
 # ignores, so a latch model of the same function stands in for it here.
@@ -61,11 +65,17 @@ else
 fi
 
 # BUILD
+# BENCH_OPT sets the C++ optimization, for example -O0 where the build time
+# outweighs the run time.
+OPT=()
+if [ -n "${BENCH_OPT:-}" ]; then
+  OPT=(-MAKEFLAGS "OPT_FAST=$BENCH_OPT OPT_SLOW=$BENCH_OPT")
+fi
 mkdir -p "$BUILD/logs"
 python3 tests/gen_cases.py >"$BUILD/logs/gen_cases.log"
-verilator --binary --timing -j "$THREADS" --build-jobs "$THREADS" \
+verilator --binary --timing -j "$THREADS" --build-jobs "$THREADS" "${OPT[@]}" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
-  -DFUNCTIONAL --timescale 1ns/1ps --top-module wfc_tb --Mdir "$BUILD/obj" \
+  -DFUNCTIONAL -DRTL_PROBES --timescale 1ns/1ps --top-module wfc_tb --Mdir "$BUILD/obj" \
   "${RTL[@]}" "${KIT_MODELS[@]}" tb/wfc_tb.sv >"$BUILD/logs/build.log" 2>&1 \
   || { tail -30 "$BUILD/logs/build.log"; echo "build failed"; exit 1; }
 

@@ -1,0 +1,1 @@
+s/\.enable      (evt_begin | (lane_enable & pipeline_busy)),/.enable      (evt_begin | pipeline_busy),/
