@@ -113,6 +113,8 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/views.mk
 include signoff/checks.mk
+include flow/reports.mk
+include flow/density.mk
 
 # CI
 .PHONY: ci

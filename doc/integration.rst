@@ -1,8 +1,20 @@
 Integration notes
 =================
 
-These notes give what the chip needs to place and connect ``wfc``. The ports and
-registers are in the interface note; the floorplan and clocking are in the plan.
+``wfc`` is a hard block of 2,826.72 x 1,776.60 um with seven SRAMs inside. It routes
+on Metal1 to TopMetal1, takes its supply from the chip's TopMetal2 grid through its
+own TopMetal1 straps, and draws nothing on TopMetal2 or TopVia2. The ADC
+deserializer sits to the west, the packetizer to the east and the AXI4-Lite fabric to
+the north. The ports and registers are specified in the interface note, and the
+floorplan and clocking in the plan. These notes give what the chip needs to place,
+connect, time and fill the block.
+
+Measured figures come from the run named beside them. R6b is the committed flow's
+``make signoff`` (``runs/04_eco_and_whole_signoff.rst``). Its final layout is
+``build/wfc/6_final.odb`` and ``6_final.gds``, its views are in ``build/wfc/views/``,
+and its sign-off report is ``build/signoff/wfc/report.json``. Every measured figure
+stands once, in one of the tables below, so that a later run replaces it there.
+Limits that come from the specification carry no run.
 
 Views
 -----
@@ -11,43 +23,494 @@ Views
 abstract, Liberty timing models at the slow, typical and fast corners, the netlist,
 the extracted SPEF at each corner and the functional SDC. Each Liberty view is
 written in a session with its corner alone loaded, so the fast view carries fast
-clock-to-output delays.
+clock-to-output delays. R6b's views passed ``check_views`` (LEF, netlist, SDC,
+Liberty and SPEF agree at three corners).
 
-Placement and pins
-------------------
+Pins
+----
 
-The block is a rectangle 1.6 times as wide as tall. ADC and event ports lie on the
-west edge, both streams on the east edge, the AXI4-Lite, clock and reset ports on
-the north edge in the channel between T0 and T1, and the test ports on the south
-edge. Signal pins use Metal2 and Metal3. The block routes on Metal1 to TopMetal1 and
-draws nothing on TopMetal2.
+Signal pins are 0.2 x 0.8 um and end on the die edge. The west and east pins lie in
+the middle band between the macro rows, the north pins in the channel between T0
+and T1, and the south pins in the channel between T2 and T3. Positions are the pin
+centres along the edge, measured from the die's south-west corner, in R6b's LEF.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` and ``aclk`` come from one source, ``aclk`` divided by two with its rising
-edges aligned to every other ``clk`` rising edge. The skew between the two clock
-ports must stay within 0.3 ns in either direction, which the block's constraints add
-to the uncertainty of every path between the two clocks. The core clock's insertion
-delay inside the block is at most 2.7 ns at every flop and SRAM clock pin, with at
-most 0.6 ns of skew, so the chip can balance it against the neighbours' trees.
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+   * - west
+     - Metal3
+     - ``adc_data[55:0]``, lanes 0 to 3, bit 0 northmost
+     - 56
+     - y 940.38 to 1,379.28
+   * - west
+     - Metal3
+     - ``adc_valid``, ``evt_start``, ``evt_stop_cell[9:0]``
+     - 12
+     - y 844.62 to 932.40
+   * - west
+     - Metal3
+     - ``adc_data[111:56]``, lanes 4 to 7
+     - 56
+     - y 397.74 to 836.64
+   * - east
+     - Metal3
+     - ``m_axis_wave_*``
+     - 67
+     - y 821.10 to 1,375.50
+   * - east
+     - Metal3
+     - ``m_axis_hit_*``
+     - 50
+     - y 401.10 to 812.70
+   * - north
+     - Metal2
+     - ``s_axil_aw*``, ``s_axil_b*``, ``s_axil_w*``
+     - 60
+     - x 798.72 to 855.36
+   * - north
+     - Metal2
+     - ``aresetn``, ``aclk``, ``clk``, ``rst_n``, in that order from west to east
+     - 4
+     - x 856.32 to 859.20
+   * - north
+     - Metal2
+     - ``s_axil_ar*``, ``s_axil_r*``
+     - 54
+     - x 860.16 to 911.04
+   * - south
+     - Metal2
+     - ``scan_en``, ``scan_in[7:0]``
+     - 9
+     - x 805.44 to 851.52
+   * - south
+     - Metal2
+     - ``scan_mode``
+     - 1
+     - x 857.28
+   * - south
+     - Metal2
+     - ``scan_out[7:0]``
+     - 8
+     - x 863.04 to 903.36
+   * - all
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - 76 straps
+     - see Power
 
-``rst_n`` is also the packetizer's reset, so a waveform packet cut by a core reset
-is discarded there. ``aresetn`` resets the AXI4-Lite side alone. Both are
-asynchronous to the block and must stay low for at least four cycles of their own
-clock.
+The block's 379 ports are these 377 signal pins and the two supplies (R6b's LVS
+compared 379 ports). The AXI4-Lite port has no ``awprot`` or ``arprot``.
 
-In shift mode, ``scan_mode`` and ``scan_en`` are high, ``rst_n`` and ``aresetn`` are
-held high, and both clock ports carry the 25 MHz scan clock.
+Port budgets
+------------
+
+A budget is the time that the chip and the neighbour may use outside the block, as
+input or output delay against the clock named. The sign-off takes it from the mean
+clock arrival at the block's port registers, so the neighbours' registers must be
+clocked at that same time (see Clocks). Minimum delays are 0 ns on every port. Every
+input is driven by ``sg13g2_buf_2`` and every output sees 20 fF. The budgets stand in
+``constraints/wfc_ports.sdc`` for both modes and in ``[[timing.port]]`` of
+``signoff/wfc.toml`` and its limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``adc_data``, ``adc_valid``
+     - input 3.9 ns on ``core_clk``
+     - input 3.9 ns on ``scan_clk``
+   * - ``evt_start``, ``evt_stop_cell``
+     - input 4.4 ns on ``core_clk``
+     - input 4.4 ns on ``scan_clk``
+   * - ``m_axis_*`` (``tready`` in, the rest out)
+     - input and output 4.9 ns on ``core_clk``
+     - input and output 4.9 ns on ``scan_clk``
+   * - ``s_axil_*``
+     - input and output 9.7 ns on ``axil_clk``
+     - input and output 9.7 ns on ``scan_clk``
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - input and output 4.9 ns on ``core_clk``
+     - input and output 20 ns on ``scan_clk``
+   * - ``scan_mode``
+     - held low
+     - held high
+   * - ``rst_n``, ``aresetn``
+     - asynchronous, see Resets
+     - held high
+   * - ``clk``, ``aclk``
+     - driver only
+     - driver only
+
+``clk`` and ``aclk`` come from one source, and the chip must keep the skew between
+the two clock ports within 0.3 ns in either direction. The functional SDC adds that
+0.3 ns to the uncertainty of every path between ``core_clk`` and ``axil_clk`` (0.59 ns
+setup, 0.35 ns hold). In shift mode no path crosses between the two trees, so the
+skew between the ports needs no margin there.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC)
+     - Port
+     - Mode
+     - Period
+   * - ``core_clk``
+     - ``clk``
+     - ``func``
+     - 9.708 ns (103 MHz)
+   * - ``axil_clk``
+     - ``aclk``
+     - ``func``
+     - 19.416 ns, ``clk`` divided by two, rising edges aligned with every other ``clk`` rising edge
+   * - ``scan_clk``
+     - ``clk`` and ``aclk``
+     - ``shift``
+     - 40 ns (25 MHz) on both ports
+
+``aclk`` must reach the port as ``clk`` divided by two, or its phase, because the
+AXI4-Lite front end passes requests to the core on paths timed with one core period.
+The specification's limits inside the block are an insertion delay of at most 2.7 ns
+at every flop and SRAM clock pin and a skew of at most 0.6 ns across both trees, so
+that the chip can balance the block against the neighbours' trees.
+
+The chip's tree should deliver the neighbours' clock at the mean arrival at the
+block's port registers, from the table below, for the corner it balances at. The
+clock tree check and the sign-off extract the wires differently, and at the slow
+corner the sign-off's mean at the port registers lies above the check's latest core
+sink. The sign-off column is therefore the one to balance against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Mean at port registers (ns)
+     - Port-register spread (ns)
+   * - ``core_clk``
+     - slow
+     - 8,866
+     - 1.749
+     - 2.215
+     - 0.465
+     - 2.616 (373 registers)
+     - 0.300
+   * - ``axil_clk``
+     - slow
+     - 173
+     - 2.147
+     - 2.290
+     - 0.144
+     - 2.432 (90 registers)
+     - 0.075
+   * - both
+     - slow
+     - 9,039
+     - 1.749
+     - 2.290
+     - 0.541
+     -
+     -
+   * - ``core_clk``
+     - typical
+     - not measured
+     -
+     -
+     -
+     - 1.676
+     - 0.217
+   * - ``axil_clk``
+     - typical
+     - not measured
+     -
+     -
+     -
+     - 1.528
+     - 0.053
+   * - ``core_clk``
+     - fast
+     - 8,866
+     - 0.765
+     - 0.963
+     - 0.198
+     - 1.143
+     - 0.153
+   * - ``axil_clk``
+     - fast
+     - 173
+     - 0.932
+     - 0.993
+     - 0.061
+     - 1.028
+     - 0.037
+   * - both
+     - fast
+     - 9,039
+     - 0.765
+     - 0.993
+     - 0.228
+     -
+     -
+
+Sources: sinks, earliest, latest and skew are R6b's clock tree check
+(``flow/check_clock_tree.tcl`` on ``6_final.odb`` with its own extraction, functional
+mode). The shift mode reads the same figures on ``scan_clk``. The means and
+spreads at the port registers are R6b's sign-off (``clocks`` check,
+``clock_arrival_*`` figures), on the sign-off's own SPEF.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``aresetn`` the AXI4-Lite side. Both are
+active low and may be asserted and released asynchronously. Each passes a two-stage
+synchronizer on its own clock, whose first stage samples the port as data, so a
+reset acts only while its clock runs.
+
+* ``rst_n`` must stay low for at least 4 ``clk`` cycles, and ``aresetn`` for at least
+  4 ``aclk`` cycles, with the clock running. The same lengths hold when both are
+  asserted together.
+* The domain's outputs are low from the fifth rising edge of its clock that samples
+  the reset low, at the latest.
+* A transfer presented in the cycle after the third rising edge that samples the
+  reset high is taken.
+* The wire from each reset port to its synchronizer is bounded to one core period
+  inside the block. The chip needs no timing on the reset ports beyond the lengths
+  above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect seen by the chip
+   * - ``rst_n``
+     - Both streams hold ``tvalid`` low, and a waveform drain cut by the reset ends without ``tlast``. The event, counters and event number are cleared, the tables and event buffer keep their contents. The AXI4-Lite side keeps its registers and answers a transfer in flight with SLVERR.
+   * - ``aresetn``
+     - The AXI4-Lite handshake outputs are low and the registers return to their reset values. An event in progress goes on.
+
+``rst_n`` is also the packetizer's reset, so a packet cut by a core reset is discarded
+there. The chip must therefore bring the same ``rst_n`` to both blocks. The full
+behaviour, cycle by cycle, is in the interface note's Resets section.
+
+Test
+----
+
+The block is full scan with eight chains, stitched by location after placement. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion, and no chain
+leaves its clock tree. The tester shifts at 25 MHz with the same scan clock on
+``clk`` and ``aclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock port
+     - Flops
+   * - 0
+     - ``aclk``
+     - 173
+   * - 1, 3, 5
+     - ``clk``
+     - 1,264 each
+   * - 2, 4, 6, 7
+     - ``clk``
+     - 1,265 each
+
+Source: R6b's ``signoff/scan_chains.py`` on ``6_final.odb`` (9,025 scan flops), and the
+shift simulation through every chain on the final netlist passed. A full load takes
+1,265 shift cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``
+     - held low; high would bypass the reset synchronizers
+     - high: the reset ports drive the flops' reset pins directly
+   * - ``scan_en``
+     - held low; high would open every clock gate and select the scan inputs
+     - high: every clock gate is open and every flop takes its scan input
+   * - ``rst_n``, ``aresetn``
+     - functional resets
+     - held high, since a reset would clear the chains
+
+Only the functional and shift modes are timed. Capture, with ``scan_en`` low and
+``scan_mode`` high, has no constraints of its own, and the equivalence checks
+compared the netlists with both test inputs low.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, 5 um wide and running
-north to south. The chip's TopMetal2 grid crosses them east to west: straps 10 um
-wide, VDD and VSS alternating every 75 um, with the first VDD strap centred 37.5 um
-and the first VSS strap 112.5 um above the block's south edge, joined to the TopMetal1
-straps by vias at every crossing. The static IR-drop analysis feeds each rail at
-exactly those crossings (``signoff/wfc.sources.toml``, generated by
-``flow/power_sources.py``). The block's drop limit is 3% of the supply per rail; a
-chip-level budget must add the drop in its own grid to this.
+The block's supply pins are its TopMetal1 straps, each 5 um wide and running the full
+die height from south to north. VDD and VSS alternate every 37.8 um, each net at a
+75.6 um pitch: VSS straps are centred at x = 28.98 + 75.6 k um (37 straps) and VDD
+straps at x = 66.78 + 75.6 k um (37 straps), with two short VDD straps at x = 845.06 um
+over the macro rows (y 11.12 to 393.75 and 1,382.85 to 1,765.48 um). The grid is
+``flow/pdn.tcl`` with the settings in ``flow/settings.mk``.
+
+The chip's TopMetal2 grid must cross the straps east to west and land on them with
+TopVia2 at every crossing. The block's IR analysis assumes this grid:
+
+* straps 10 um wide, VDD and VSS alternating every 75 um, each net at a 150 um pitch,
+* the first VDD strap centred 37.5 um and the first VSS strap 112.5 um above the
+  block's south edge,
+* 450 VDD and 444 VSS crossings, which are the analysis's feed points
+  (``signoff/wfc.sources.toml``, generated by ``flow/power_sources.py``).
+
+If the chip's grid differs, the feed points are regenerated with
+``make power_sources`` after the pitch and offsets in ``flow/power_sources.py`` are
+changed, and the IR analysis is run again.
+
+Every TopMetal2 line over the block belongs to the chip: straps, rings and any wire.
+Where one of two lines is wider than 5 um and they run side by side for over 50 um,
+they must be at least 5 um apart (the kit's TM2.bR). The grid above leaves 65 um
+between its straps. The block draws nothing on TopMetal2 or TopVia2 (R6b,
+``flow/check_top_metal.py`` on the database and the GDS).
+
+The specification allows a static drop of 3% per rail, and the drops of the block and
+of the chip's grid add. The block's drop, measured with ideal supplies at the
+crossings, is a small share of that budget, so nearly all of it is left to the chip's
+grid, TopVia2 and the package, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop
+     - Share of 3%
+     - Left to the chip
+   * - VDD
+     - 0.508 mV (0.042%)
+     - 1.4%
+     - 2.958% (35.5 mV at 1.2 V)
+   * - VSS
+     - 0.762 mV (0.064%)
+     - 2.1%
+     - 2.936% (35.2 mV at 1.2 V)
+
+Source: R6b's sign-off (``ir`` check), static, with ideal supplies at the 894
+crossings.
+
+The three power figures are for the chip's supply planning. The macros column is the
+SRAMs' power as OpenSTA reports it. OpenSTA undercounts the SRAM access energy, so
+the last column counts each read and write in the simulation at the Liberty's access
+energy instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Total (mW)
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Total, SRAM accesses counted (mW)
+   * - full load (``workload``)
+     - 58.624
+     - 45.932
+     - 15.856
+     - 12.693
+     - 73.655
+   * - idle
+     - 4.330
+     - 4.324
+     - 4.091
+     - 0.005
+     - 4.330
+   * - two lanes (``twolane``)
+     - 22.673
+     - 19.935
+     - 8.956
+     - 2.738
+     - 28.109
+
+Source: R6b's ``make power_runs`` on the final netlist at the typical corner
+(1.2 V, 25 C), with the views' typical SPEF and each run's gate-level activity. On the
+same workload window the sign-off reads 49.0 mW with its own SPEF (R6b, ``power``
+check).
+
+Fill and density
+----------------
+
+The block carries no metal fill on any layer, and its sign-off DRC did not judge
+density. The chip's fill must therefore cover the block's area as it covers the rest
+of the die, so that the chip meets the kit's density rules (M1.j, M1.k, Mn.j, Mn.k,
+MnFil.h, MnFil.k, TM1.c and TM1.d):
+
+* Metal1 to Metal5 between 35% and 60% over the chip, and between 25% and 75% in every
+  800 x 800 um window,
+* TopMetal1 between 25% and 70% over the chip,
+* TopMetal2, which the block leaves empty, to the chip's own rules.
+
+On its own the block is below the global minimum on every layer and below the window
+minimum on Metal1 to Metal5, so fill over it is required, not optional. The western
+middle band, where the lanes sit between the macro rows, is the sparsest window on
+most layers. Fill adds coupling capacitance that the views' SPEF and Liberty do not
+contain, and the block's slow-corner setup slack is already negative at one endpoint,
+so the chip must time the block with its fill extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn area (mm2)
+     - Share of the die
+     - Sparsest 800 um window
+     - Densest 800 um window
+     - Sparsest window at (um)
+   * - Metal1
+     - 1.354
+     - 27.0%
+     - 20.3%
+     - 30.5%
+     - x 0 to 800, y 400 to 1,200
+   * - Metal2
+     - 0.882
+     - 17.6%
+     - 5.5%
+     - 20.6%
+     - x 0 to 800, y 400 to 1,200
+   * - Metal3
+     - 1.065
+     - 21.2%
+     - 8.9%
+     - 25.5%
+     - x 0 to 800, y 400 to 1,200
+   * - Metal4
+     - 0.983
+     - 19.6%
+     - 4.9%
+     - 25.1%
+     - x 1,200 to 2,000, y 400 to 1,200
+   * - Metal5
+     - 0.484
+     - 9.6%
+     - 3.9%
+     - 13.3%
+     - x 0 to 800, y 400 to 1,200
+   * - TopMetal1
+     - 0.689
+     - 13.7%
+     - 13.2%
+     - 15.9%
+     - x 1,600 to 2,400, y 0 to 800
+
+Source: ``make metal_density`` on R6b's ``6_final.gds``, which holds the standard
+cells' and the SRAMs' own layouts. Each layer is its drawing, filler and slit
+datatypes combined as in the kit's density deck, over the die of 5.022 mm2. The 28
+windows step by 400 um from the south-west corner, with a last row and column on the
+north and east edges, as in the kit's deck.

@@ -3,7 +3,10 @@ export CLOCK_ROOT_CELL := sg13g2_buf_16
 export CLOCK_BRANCH_CELL := sg13g2_buf_16
 export CLOCK_LEAF_CELL := sg13g2_buf_8
 export CLOCK_MAX_FANOUT := 8
-export CLOCK_TRUNK_STEP := 400
+# With the fitted wire model, repeaters every 400 um put the latest register
+# 2.99 ns behind the clock port at the slow corner after the tree, and every
+# 1,000 um 2.57 ns (1,600 um gave 2.62).
+export CLOCK_TRUNK_STEP := 1000
 export CLOCK_LEAF_SPAN := 100
 export CLOCK_PAD_CELL := sg13g2_buf_2
 export CLOCK_PAD_STEP := 0.14
@@ -88,9 +91,9 @@ picture: $(BUILD)/6_final.gds
 # CHECKS
 # One session for each mode and corner. Every session runs, and the target
 # fails if any of them missed.
-check_clock_tree: $(BUILD)/6_final.odb
+check_clock_tree: $(BUILD)/6_final.odb $(BUILD)/views/$(DESIGN)_slow.spef $(BUILD)/views/$(DESIGN)_fast.spef
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
-	  CHECK_ODB=$< CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  CHECK_ODB=$< CHECK_SPEF=$(BUILD)/views/$(DESIGN)_$${corner}.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    flow/check_clock_tree.tcl >$(REPORTS)/clock_tree_$${mode}_$${corner}.txt 2>&1 || failed=1; \
 	  sed -n '/^clock /,$$p' $(REPORTS)/clock_tree_$${mode}_$${corner}.txt; \
 	done; done; exit $$failed

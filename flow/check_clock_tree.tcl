@@ -6,7 +6,8 @@ set max_skew 0.6
 
 # ONE CORNER
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-foreach lib $libraries { read_liberty $lib }
+define_corners $corner
+foreach lib $libraries { read_liberty -corner $corner $lib }
 read_db $odb_file
 
 # The flow's procs alone, since flow/common.tcl also loads both corners.
@@ -19,20 +20,26 @@ foreach line [split [read $channel] "\n"] {
     set command ""
 }
 close $channel
-set_wire_parasitics
+source flow/wire_rc.tcl
+set_wire_parasitics $corner
 
 set ::clock_tree_built 1
 set sdc [dict get {func constraints/wfc_func.sdc shift constraints/wfc_shift.sdc} $mode]
 read_constraints $sdc
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated from placement.
+# A routed database is timed on the sign-off command's extraction of the same
+# corner (the views' SPEF), a placed one on the placement estimate.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+        puts "FAIL parasitics: a routed database needs the sign-off SPEF of its corner (CHECK_SPEF)"
+        exit 1
+    }
+    read_spef $::env(CHECK_SPEF)
 } else {
     estimate_parasitics -placement
 }

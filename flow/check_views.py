@@ -9,7 +9,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("views")
 parser.add_argument("--design", default="wfc")
 parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--supply-layer", default="TopMetal1")
+parser.add_argument("--pin-layers", nargs="+", default=["Metal2", "Metal3"])
+parser.add_argument("--blocked-layers", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"])
+parser.add_argument("--chip-layers", nargs="+", default=["TopVia2", "TopMetal2"])
 arguments = parser.parse_args()
 
 design = arguments.design
@@ -83,6 +87,7 @@ verdict("netlist", problems, f"{len(ports)} ports in {design}.v")
 signal_pins = {}
 supply_pins = {}
 obstructions = []
+body = ""
 try:
     with open(view(f"{design}.lef")) as handle:
         lef = handle.read()
@@ -111,6 +116,12 @@ for name in sorted(set(ports) & set(signal_pins)):
         problems.append(f"{name} is {signal_pins[name][0]} in the LEF and {ports[name]} in the netlist")
 verdict("lef pins", problems, f"{len(signal_pins)} signal pins against {len(ports)} ports")
 
+# LEF PIN LAYERS
+problems = [f"{name} is on {', '.join(sorted(layers)) or 'no layer'}"
+            for name, (direction, layers) in sorted(signal_pins.items())
+            if not layers or not layers <= set(arguments.pin_layers)]
+verdict("lef pin layers", problems, f"signal pins on {', '.join(arguments.pin_layers)}")
+
 # LEF SUPPLIES
 problems = []
 for use in ("POWER", "GROUND"):
@@ -119,10 +130,22 @@ for use in ("POWER", "GROUND"):
 for name, (use, layers) in sorted(supply_pins.items()):
     if layers != {arguments.supply_layer}:
         problems.append(f"{name} is on {', '.join(sorted(layers)) or 'no layer'}, not {arguments.supply_layer} alone")
-if not obstructions:
-    problems.append("no obstructions")
-verdict("lef supplies", problems,
-        f"supply pins {', '.join(sorted(supply_pins)) or 'none'}, obstructions on {len(obstructions)} layers")
+verdict("lef supplies", problems, f"supply pins {', '.join(sorted(supply_pins)) or 'none'}")
+
+# LEF OBSTRUCTIONS
+# Every layer that the block routes on is blocked, and the chip's own layers
+# carry nothing of the block, neither pin nor obstruction.
+problems = [f"no obstruction on {layer}" for layer in arguments.blocked_layers if layer not in obstructions]
+problems += [f"obstruction on {layer}, which the block does not use" for layer in sorted(set(obstructions))
+             if layer not in arguments.blocked_layers]
+verdict("lef obstructions", problems, f"obstructions on {', '.join(sorted(set(obstructions))) or 'no layer'}")
+
+problems = [] if body else ["no MACRO to judge"]
+for layer in arguments.chip_layers:
+    shapes = len(re.findall(rf"LAYER\s+{layer}\s*;", body))
+    if shapes:
+        problems.append(f"{layer} is named {shapes} times")
+verdict("lef top metal", problems, f"nothing on {', '.join(arguments.chip_layers)}")
 
 # LIBERTY
 # Every port must be a pin of the timing model, and the only other pins allowed
@@ -159,20 +182,67 @@ if {{$cell eq ""}} {{ puts "NO_CELL" }} else {{
             problems.append(f"{name} is {pins[name]} in the Liberty and {ports[name]} in the netlist")
     verdict(check, problems, f"{len(pins)} pins, {arcs} timing groups")
 
+# LIBERTY CORNERS
+# Each model is written in a session with its corner alone loaded. A model that
+# took another corner's conditions or delays shows here: the nominal conditions
+# must be the corner's own, and every clock-to-output delay must shrink from
+# slow to typical to fast.
+conditions = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+delays = {}
+problems = []
+for corner in arguments.corners:
+    path = view(f"{design}_{corner}.lib")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        problems.append(str(error))
+        continue
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*([-\d.]+)", text, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*([-\d.]+)", text, re.M)
+    found = (float(voltage.group(1)) if voltage else None, float(temperature.group(1)) if temperature else None)
+    if corner in conditions and found != conditions[corner]:
+        problems.append(f"{corner} model is at {found[0]} V and {found[1]} C, not {conditions[corner][0]} V "
+                        f"and {conditions[corner][1]} C")
+    delays[corner] = {}
+    for name, body in re.findall(r'^\s*pin\("([^"]+)"\)\s*\{(.*?)^    \}', text, re.S | re.M):
+        if "rising_edge" in body:
+            values = re.findall(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("[^"]+"\);\s*values\("([-\d.eE+]+)', body)
+            delays[corner][name] = max(float(value) for value in values) if values else None
+order = [corner for corner in ("slow", "typ", "fast") if corner in delays]
+outputs = sorted(set().union(*[set(table) for table in delays.values()])) if delays else []
+for name in outputs:
+    chain = [delays[corner].get(name) for corner in order]
+    if None in chain or any(earlier <= later for earlier, later in zip(chain, chain[1:])):
+        problems.append(f"{name} clock-to-output " + ", ".join(
+            f"{corner} {'none' if delay is None else f'{delay:.3f}'}" for corner, delay in zip(order, chain)))
+if len(order) < 2:
+    problems.append("fewer than two corners to compare")
+verdict("liberty corners", problems, f"{len(outputs)} clock-to-output delays over {', '.join(order) or 'no corner'}")
+
 # SDC
-# The hand-off SDC must read cleanly on the netlist alone and leave no endpoint
+# Each mode's SDC must stand alone, with no sourced file and no path of the
+# machine that wrote it, read cleanly on the netlist and leave no endpoint
 # unconstrained.
 corner = arguments.corners[0]
 libraries = os.environ.get(f"VIEW_LIBS_{corner}", "").split()
-path = view(f"{design}.sdc")
-problems = []
-if not os.path.isfile(path):
-    problems.append(f"{path} is missing")
-if not libraries:
-    problems.append(f"VIEW_LIBS_{corner} names no cell library to link the netlist")
-if problems:
-    verdict("sdc", problems, "cannot be judged")
-else:
+for mode in arguments.modes:
+    check = f"sdc {mode}"
+    path = view(f"{design}_{mode}.sdc")
+    problems = []
+    if not os.path.isfile(path):
+        verdict(check, [f"{path} is missing"], "cannot be judged")
+        continue
+    if not libraries:
+        verdict(check, [f"VIEW_LIBS_{corner} names no cell library to link the netlist"], "cannot be judged")
+        continue
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            command = line.split("#", 1)[0]
+            if re.match(r"\s*source\b", command):
+                problems.append(f"line {number} sources a file: {line.strip()}")
+            elif re.search(r"(^|[\s{\[\"])(/|~|\.\.?/)[\w.-]|\bbuild/|\$::env|\$env\(|\binfo\s+script\b", command):
+                problems.append(f"line {number} names a path of this machine: {line.strip()[:100]}")
     finished, text = run_sta(f"""
 foreach library [list {tcl_list(libraries)}] {{ read_liberty $library }}
 read_verilog {{{view(design + '.v')}}}
@@ -190,7 +260,7 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
                      if line.strip() and not re.match(r"(CLOCKS \d+|VIEWS_DONE)$", line.strip())]
         if clocks.group(1) == "0":
             problems.append("no clock is created")
-    verdict("sdc", problems, f"{clocks.group(1) if clocks else 'no'} clocks, {len(problems)} problems")
+    verdict(check, problems, f"{clocks.group(1) if clocks else 'no'} clocks, {len(problems)} problems")
 
 # SPEF
 # The netlist is linked with the corner's cell libraries, and every driver with a

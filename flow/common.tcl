@@ -94,8 +94,18 @@ proc check_supply_pins {} {
 # sign-off extraction of a routed database (flow/fit_wire_rc.py, make wire_rc),
 # one set for each corner.
 source flow/wire_rc.tcl
-proc set_wire_parasitics {} {
-    set_fitted_wire_rc
+proc set_wire_parasitics {{corners {slow fast}}} {
+    foreach corner $corners { set_fitted_wire_rc $corner }
+}
+
+# Diodes in the block. repair_antennas can report success without inserting
+# any, so a repair round counts them instead.
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { incr count }
+    }
+    return $count
 }
 
 proc set_routing_limits {} {

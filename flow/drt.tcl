@@ -12,7 +12,9 @@ detailed_route {*}$route_args
 # The routed wires break a few ratios that the global route did not. Diodes
 # go in beside those pins and the router runs again, a few rounds at most.
 for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
-    if {![repair_antennas -ratio_margin 10]} break
+    set diodes [diode_count]
+    repair_antennas -ratio_margin 10
+    if {[diode_count] == $diodes} break
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/5_route_antennas.txt

@@ -155,7 +155,9 @@ proc route_eco {route_args} {
 }
 route_eco $route_args
 for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
-    if {![repair_antennas -ratio_margin 10]} break
+    set diodes [diode_count]
+    repair_antennas -ratio_margin 10
+    if {[diode_count] == $diodes} break
     route_eco $route_args
 }
 check_antennas -report_file $reports/$::env(ECO_OUTPUT)_antennas.txt

@@ -13,8 +13,10 @@ scan_shift:
 clock_gating:
 	openroad -exit -no_init -python signoff/clock_gating.py $(CHECK_DB) --report $(CHECKS)/clock_gating.txt
 
+POWER_REPORT ?= $(dir $(CHECK_DB))reports/power.rst
+
 power_runs:
-	signoff/power_runs.sh $(CHECK_DB) $(CHECK_SPEF)
+	POWER_RUNS_BUILD=$(CHECKS)/power signoff/power_runs.sh $(CHECK_DB) $(CHECK_SPEF) $(POWER_REPORT)
 
 # BAD INPUTS
 # Each check must fail on its bad copy, and on exactly the broken item.
@@ -43,6 +45,7 @@ clock_gating_fails:
 power_runs_fails:
 	tests/cases/power_swapped/make_bad.sh $(CHECKS)/power $(CHECKS)/tests/power_swapped
 	! POWER_BUILD=$(CHECKS)/tests/power_swapped POWER_DATABASE=$(CHECK_DB) POWER_SPEF=$(CHECK_SPEF) \
+	  POWER_REPORT=$(CHECKS)/tests/power_swapped/power.rst \
 	  openroad -exit -no_init -threads 4 signoff/power_report.tcl >$(CHECKS)/tests/power_swapped.log 2>&1
 	grep -q '^power_runs: FAIL .*misses: idle at 100.00%; two lanes at 100.00%$$' $(CHECKS)/tests/power_swapped.log
 	@echo "power_runs failed as expected on tests/cases/power_swapped"

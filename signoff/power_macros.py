@@ -41,6 +41,9 @@ for line in open(saif_file):
     if net and scope in masters:
         high[(scope, net.group(1))] = int(net.group(2))
 
+if not masters or duration is None:
+    sys.exit("power_macros: no macros or no duration found")
+seconds = duration * 1e-12
 total = 0.0
 lines = []
 for name, cell in sorted(masters.items()):
@@ -48,8 +51,7 @@ for name, cell in sorted(masters.items()):
     writes = round(high.get((name, "A_WEN"), 0) / period_ps)
     joules = reads * energy[cell]["read"] + writes * energy[cell]["write"]
     total += joules
-    lines.append(f"  {name:<44} reads {reads:>6} writes {writes:>6} {joules * 1e9:8.1f} nJ")
-if not masters or duration is None:
-    sys.exit("power_macros: no macros or no duration found")
+    lines.append(f"  {name:<44} reads {reads:>6} writes {writes:>6} {joules * 1e9:8.1f} nJ "
+                 f"{joules / seconds * 1e3:9.6f} mW")
 print("\n".join(lines))
-print(f"macro access power {total / (duration * 1e-12) * 1e3:.3f} mW")
+print(f"macro access power {total / seconds * 1e3:.6f} mW")

@@ -4,16 +4,22 @@ cd "$(dirname "$0")/.."
 
 DATABASE=${1:-build/wfc/6_final.odb}
 SPEF=${2:-${DATABASE%.odb}.spef}
+POWER_REPORT=${3:-$(dirname "$DATABASE")/reports/power.rst}
 BUILD=${POWER_RUNS_BUILD:-build/checks/power}
 THREADS=4
 PERIOD_NS=9.708
 RUNS=(workload idle twolane)
 REPORT=$BUILD/power_runs.txt
 
-mkdir -p "$BUILD/logs"
+mkdir -p "$BUILD/logs" "$(dirname "$POWER_REPORT")"
 : >"$REPORT"
+rm -f "$POWER_REPORT"
+
+# A run that stops early still leaves a report, so no earlier one is read in its place.
 fail() {
   echo "power_runs: FAIL $*" | tee -a "$REPORT"
+  [ -s "$POWER_REPORT" ] || printf 'Power of wfc\n============\n\nNo figures from %s.\n\n::\n\n   power_runs: FAIL %s\n' \
+    "$DATABASE" "$*" >"$POWER_REPORT"
   exit 1
 }
 note() {
@@ -67,6 +73,7 @@ for run in "${RUNS[@]}"; do
   "$BUILD/gates/Vwfc_tb" "${arguments[@]}" "+window_from_ns=$from" "+window_to_ns=$to" "+saif=$BUILD/$run" \
     >"$log" 2>&1 || fail "$run crashed while recording, see $log"
   passed "$log" || fail "$run fails at gate level while recording, see $log"
+  echo "$from $to" >"$BUILD/$run.window"
   python3 signoff/power_activity.py "$BUILD/$run.start.saif" "$BUILD/$run.saif" "$BUILD/$run.activity.saif" \
     "$BUILD/wfc.v.names" \
     >>"$BUILD/logs/activity.log" 2>&1 || fail "$run activity not merged, see $BUILD/logs/activity.log"
@@ -74,10 +81,11 @@ for run in "${RUNS[@]}"; do
 done
 
 # POWER
-POWER_BUILD=$BUILD POWER_DATABASE=$DATABASE POWER_SPEF=$SPEF \
+POWER_BUILD=$BUILD POWER_DATABASE=$DATABASE POWER_SPEF=$SPEF POWER_REPORT=$POWER_REPORT \
   openroad -exit -no_init -threads "$THREADS" signoff/power_report.tcl >"$BUILD/logs/power.log" 2>&1
 status=$?
 note "total $(($(date +%s) - start)) s"
 grep -q '^power_runs: ' "$REPORT" || fail "no power figures, see $BUILD/logs/power.log"
-sed -n '/^parasitics/,/^power_runs: /p' "$REPORT"
+[ -s "$POWER_REPORT" ] || fail "no power report at $POWER_REPORT, see $BUILD/logs/power.log"
+sed -n '/^parasitics/,/^report /p' "$REPORT"
 exit $status

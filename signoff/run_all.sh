@@ -42,16 +42,24 @@ signoff run signoff/wfc.toml --record -j "$SIGNOFF_CORES" --out build/signoff/wf
 signoff_pid=$!
 
 # VIEWS AND OWN CHECKS
-step views make views
+# The views' SPEF is the sign-off command's extraction, made in a folder of its
+# own; their timing is compared with the sign-off report once that is written.
+step view_files make view_files
 step clock_tree make check_clock_tree
 step top_metal make check_top_metal
 step scan_shift make scan_shift
 step clock_gating make clock_gating
 step power_runs make power_runs CHECK_SPEF=build/wfc/views/wfc_typ.spef
 
+# REPORTS
+step area_report make area_report
+step correlation make correlation
+step metal_density make metal_density
+
 wait "$signoff_pid"
 result signoff $? $((SECONDS - signoff_start))
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff.log" | sed 's/^/      /'
+step check_views make check_views
 
 echo "signoff_all: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

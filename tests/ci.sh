@@ -39,6 +39,7 @@ step signoff_early signoff run signoff/wfc.toml --early build/wfc/4_place.odb --
 step check_floorplan make check_floorplan
 step check_floorplan_fails make check_floorplan_fails
 step check_constraints_fail make check_constraints_fail
+step check_views_fails make check_views_fails
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

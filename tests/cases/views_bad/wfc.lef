@@ -17,11 +17,12 @@ MACRO wfc
         RECT  10 29.2 10.2 30 ;
     END
   END clk
+  # d on Metal5 in place of a pin layer
   PIN d
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER Metal3 ;
+      LAYER Metal5 ;
         RECT  0 10 0.8 10.2 ;
     END
   END d
@@ -59,10 +60,13 @@ MACRO wfc
         RECT  25 0 30 30 ;
     END
   END VSS
+  # Metal3 to TopMetal1 are left open, and TopMetal2 is blocked
   OBS
     LAYER Metal1 ;
      RECT  0 0 40 30 ;
     LAYER Metal2 ;
+     RECT  0 0 40 30 ;
+    LAYER TopMetal2 ;
      RECT  0 0 40 30 ;
   END
 END wfc

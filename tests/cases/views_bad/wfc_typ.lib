@@ -15,8 +15,8 @@ library (wfc_typ) {
   slew_upper_threshold_pct_rise : 80;
   slew_upper_threshold_pct_fall : 80;
   nom_process : 1.0;
-  nom_temperature : 25.0;
-  nom_voltage : 1.2;
+  nom_temperature : 125.0;
+  nom_voltage : 1.08;
 
   type ("sel") {
     base_type : array;
