@@ -3,14 +3,16 @@
 # parasitics step (the flow's OpenRCX reading of the same wires was 1.5 ns
 # optimistic on setup and 0.2 ns pessimistic on hold), repairs slew,
 # capacitance, setup and hold against those parasitics, and reroutes the nets
-# that the repair touched. The first round also buffers the SRAM outputs.
+# that the repair touched. The first round also buffers the SRAM outputs, and
+# every round the SRAM inputs whose slew comes near the macro's limit.
 export ECO_ROUNDS := 2
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.05
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_MACRO_OUT_BUFFER := sg13g2_buf_4
-ECO_SETTINGS := ECO_MACRO_OUT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN DRT_END_ITERATION DRT_ANTENNA_ROUNDS
+export ECO_MACRO_IN_SLEW := 0.45
+ECO_SETTINGS := ECO_MACRO_OUT_BUFFER ECO_MACRO_IN_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 .PHONY: eco
 eco: $(BUILD)/5_eco.odb

@@ -40,6 +40,7 @@ global_route -start_incremental
 # A_DOUT allows 64 fF, and its nets run from the macro's edge to registers up to
 # 300 um away; repair_design leaves macro drivers alone. Each connected SRAM
 # output gets a buffer at its pin, legalized below with the other new cells.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set sram_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || $::env(ECO_ROUND) > 1} continue
@@ -48,7 +49,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
         set box [$iterm getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         insert_buffer -buffer_cell $::env(ECO_MACRO_OUT_BUFFER) -net [get_nets [$net getName]] \
@@ -57,6 +57,35 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
+
+# SRAM INPUTS
+# A data bit reaches both halves of a macro's word through pins up to 700 um
+# apart along its edge, and repair_design, seeing the sign-off parasitics of
+# such a net, placed its buffers on the estimate and left the pins' slew over
+# the macro's 0.595 ns. Every connected SRAM input whose slew passes
+# ECO_MACRO_IN_SLEW gets a buffer of its own at the pin, before repair_design.
+set slow_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [tied_off [$iterm getNet]]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::env(ECO_MACRO_IN_SLEW)} { lappend slow_inputs [list $iterm $pin] }
+    }
+}
+set sram_inputs 0
+foreach entry $slow_inputs {
+    lassign $entry iterm pin
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name sram_in_$::env(ECO_ROUND)_$sram_inputs
+    insert_buffer -buffer_cell $::env(ECO_MACRO_OUT_BUFFER) -load_pins $pin -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    incr sram_inputs
+}
+puts "eco: $sram_inputs SRAM inputs over $::env(ECO_MACRO_IN_SLEW) ns buffered"
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -max_utilization 90
