@@ -19,12 +19,42 @@ Limits that come from the specification carry no run.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/wfc/views/``: the GDS, the LEF
-abstract, Liberty timing models at the slow, typical and fast corners, the netlist,
-the extracted SPEF at each corner and the functional SDC. Each Liberty view is
-written in a session with its corner alone loaded, so the fast view carries fast
-clock-to-output delays. R6b's views passed ``check_views`` (LEF, netlist, SDC,
-Liberty and SPEF agree at three corners).
+``make views`` writes the hand-off views into ``build/wfc/views/`` from the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``wfc.gds``
+   * - Abstract
+     - ``wfc.lef`` (supply pins on TopMetal1, signal pins on Metal2 and Metal3, obstructions on Metal1 to TopMetal1, nothing on TopMetal2)
+   * - Netlist
+     - ``wfc.v``
+   * - Timing models
+     - ``wfc_slow.lib``, ``wfc_typ.lib``, ``wfc_fast.lib``
+   * - Parasitics
+     - ``wfc_slow.spef``, ``wfc_typ.spef``, ``wfc_fast.spef``
+   * - Constraints
+     - ``wfc_func.sdc``, ``wfc_shift.sdc``
+
+The SPEF files are the sign-off command's own extraction of the final layout, so
+the models carry the wires that sign-off times. The slow and fast files scale the
+capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``) and use ``|`` as the
+hierarchy divider. Each Liberty model is written in a session with its corner
+alone loaded, so the fast model carries fast clock-to-output delays, and its
+``comment`` holds the database's SHA-256. The models carry no clock uncertainty,
+derate or port driver, and their clock-to-output delay is the late arrival only,
+so a chip hold check at the outputs reads up to 0.08 ns optimistic at the fast
+corner. The SDC files source nothing and name no build path.
+
+``check_views`` compares every port figure of each model (input setup and hold,
+clock-to-output against the output budgets) with sign-off's per-port slacks of
+the same database, and accepts 0.05 ns plus the 5% derate of the path on the side
+where sign-off is more pessimistic. It also checks the LEF's layers and the SDC
+files, and fails on models of another database.
 
 Pins
 ----
