@@ -9,12 +9,15 @@ the north. The ports and registers are specified in the interface note, and the
 floorplan and clocking in the plan. These notes give what the chip needs to place,
 connect, time and fill the block.
 
-Measured figures come from the run named beside them. R6b is the committed flow's
-``make signoff`` (``runs/04_eco_and_whole_signoff.rst``). Its final layout is
-``build/wfc/6_final.odb`` and ``6_final.gds``, its views are in ``build/wfc/views/``,
-and its sign-off report is ``build/signoff/wfc/report.json``. Every measured figure
-stands once, in one of the tables below, so that a later run replaces it there.
-Limits that come from the specification carry no run.
+Measured figures come from the run named beside them. R7 is ``make signoff`` from a
+clean checkout of commit 309aaef. R7b is ``make signoff`` of commit 67f9aa9, whose
+ECO stage also buffers the SRAM inputs, with its build folder seeded from R7 through
+detailed routing. R7b therefore has R7's pins, LEF, clock tree and scan chains. In
+each run the final layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views
+are in ``build/wfc/views/``, and the sign-off report is
+``build/signoff/wfc/report.json``. Every measured figure stands once, in one of the
+tables below, so that a later run replaces it there. Limits that come from the
+specification carry no run.
 
 Views
 -----
@@ -48,13 +51,15 @@ alone loaded, so the fast model carries fast clock-to-output delays, and its
 ``comment`` holds the database's SHA-256. The models carry no clock uncertainty,
 derate or port driver, and their clock-to-output delay is the late arrival only,
 so a chip hold check at the outputs reads up to 0.08 ns optimistic at the fast
-corner. The SDC files source nothing and name no build path.
+corner (R6b's models against R6b's sign-off). The SDC files source nothing and name no build path.
 
 ``check_views`` compares every port figure of each model (input setup and hold,
 clock-to-output against the output budgets) with sign-off's per-port slacks of
 the same database, and accepts 0.05 ns plus the 5% derate of the path on the side
 where sign-off is more pessimistic. It also checks the LEF's layers and the SDC
-files, and fails on models of another database.
+files, and fails on models of another database. R7's views failed it at the fast
+corner on one figure, the hold time at ``evt_start``, which the model gives as
+0.627 ns and the sign-off as 0.484 ns. The model is the stricter of the two there.
 
 Pins
 ----
@@ -62,7 +67,7 @@ Pins
 Signal pins are 0.2 x 0.8 um and end on the die edge. The west and east pins lie in
 the middle band between the macro rows, the north pins in the channel between T0
 and T1, and the south pins in the channel between T2 and T3. Positions are the pin
-centres along the edge, measured from the die's south-west corner, in R6b's LEF.
+centres along the edge, measured from the die's south-west corner, in R7's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +138,7 @@ centres along the edge, measured from the die's south-west corner, in R6b's LEF.
      - 76 straps
      - see Power
 
-The block's 379 ports are these 377 signal pins and the two supplies (R6b's LVS
+The block's 379 ports are these 377 signal pins and the two supplies (R7's LVS
 compared 379 ports). The AXI4-Lite port has no ``awprot`` or ``arprot``.
 
 Port budgets
@@ -215,9 +220,12 @@ that the chip can balance the block against the neighbours' trees.
 
 The chip's tree should deliver the neighbours' clock at the mean arrival at the
 block's port registers, from the table below, for the corner it balances at. The
-clock tree check and the sign-off extract the wires differently, and at the slow
-corner the sign-off's mean at the port registers lies above the check's latest core
-sink. The sign-off column is therefore the one to balance against.
+clock tree check times the tree on the sign-off command's SPEF of the same corner,
+so the check and the sign-off read the same wires. The check is held to the
+insertion limit and gives each sink's late arrival, with the SDC's 5% late derate.
+The sign-off gives the mean arrival at the port registers, and that mean is the
+figure to balance against. Note that the two are not the same measure: at both
+corners the ``axil_clk`` mean lies below the check's earliest ``axil_clk`` sink.
 
 .. list-table::
    :header-rows: 1
@@ -233,25 +241,25 @@ sink. The sign-off column is therefore the one to balance against.
    * - ``core_clk``
      - slow
      - 8,866
-     - 1.749
-     - 2.215
-     - 0.465
-     - 2.616 (373 registers)
-     - 0.300
+     - 2.154
+     - 2.670
+     - 0.516
+     - 2.299 (374 registers)
+     - 0.199
    * - ``axil_clk``
      - slow
      - 173
-     - 2.147
-     - 2.290
-     - 0.144
-     - 2.432 (90 registers)
-     - 0.075
+     - 2.368
+     - 2.537
+     - 0.170
+     - 2.303 (89 registers)
+     - 0.073
    * - both
      - slow
      - 9,039
-     - 1.749
-     - 2.290
-     - 0.541
+     - 2.154
+     - 2.670
+     - 0.516
      -
      -
    * - ``core_clk``
@@ -260,46 +268,48 @@ sink. The sign-off column is therefore the one to balance against.
      -
      -
      -
-     - 1.676
-     - 0.217
+     - 1.487
+     - 0.156
    * - ``axil_clk``
      - typical
      - not measured
      -
      -
      -
-     - 1.528
+     - 1.449
      - 0.053
    * - ``core_clk``
      - fast
      - 8,866
-     - 0.765
-     - 0.963
-     - 0.198
-     - 1.143
-     - 0.153
+     - 0.938
+     - 1.237
+     - 0.300
+     - 1.019
+     - 0.124
    * - ``axil_clk``
      - fast
      - 173
-     - 0.932
-     - 0.993
-     - 0.061
-     - 1.028
+     - 0.999
+     - 1.083
+     - 0.084
+     - 0.976
      - 0.037
    * - both
      - fast
      - 9,039
-     - 0.765
-     - 0.993
-     - 0.228
+     - 0.938
+     - 1.237
+     - 0.300
      -
      -
 
-Sources: sinks, earliest, latest and skew are R6b's clock tree check
-(``flow/check_clock_tree.tcl`` on ``6_final.odb`` with its own extraction, functional
-mode). The shift mode reads the same figures on ``scan_clk``. The means and
-spreads at the port registers are R6b's sign-off (``clocks`` check,
-``clock_arrival_*`` figures), on the sign-off's own SPEF.
+Sources: sinks, earliest, latest and skew are R7b's clock tree check
+(``flow/check_clock_tree.tcl`` on ``6_final.odb``, functional mode), which reads the
+views' ``wfc_slow.spef`` and ``wfc_fast.spef``, the sign-off command's extraction of
+the final layout at each corner. The shift mode reads the same figures on
+``scan_clk``. The means and spreads at the port registers are R7's sign-off
+(``clocks`` check, ``clock_arrival_*`` figures). R7b's tree is R7's, and R7's own
+clock tree check differs from R7b's by at most 0.002 ns.
 
 Resets
 ------
@@ -358,8 +368,9 @@ leaves its clock tree. The tester shifts at 25 MHz with the same scan clock on
      - ``clk``
      - 1,265 each
 
-Source: R6b's ``signoff/scan_chains.py`` on ``6_final.odb`` (9,025 scan flops), and the
-shift simulation through every chain on the final netlist passed. A full load takes
+Source: R7's ``signoff/scan_chains.py`` on ``6_final.odb`` (9,025 scan flops), and the
+shift simulation through every chain on the final netlist passed. R7b's final
+netlist gives the same chains, and its shift simulation passed too. A full load takes
 1,265 shift cycles.
 
 .. list-table::
@@ -408,7 +419,7 @@ changed, and the IR analysis is run again.
 Every TopMetal2 line over the block belongs to the chip: straps, rings and any wire.
 Where one of two lines is wider than 5 um and they run side by side for over 50 um,
 they must be at least 5 um apart (the kit's TM2.bR). The grid above leaves 65 um
-between its straps. The block draws nothing on TopMetal2 or TopVia2 (R6b,
+between its straps. The block draws nothing on TopMetal2 or TopVia2 (R7b,
 ``flow/check_top_metal.py`` on the database and the GDS).
 
 The specification allows a static drop of 3% per rail, and the drops of the block and
@@ -424,15 +435,15 @@ grid, TopVia2 and the package, as the table shows.
      - Share of 3%
      - Left to the chip
    * - VDD
-     - 0.508 mV (0.042%)
-     - 1.4%
-     - 2.958% (35.5 mV at 1.2 V)
+     - 0.719 mV (0.060%)
+     - 2.0%
+     - 2.940% (35.3 mV at 1.2 V)
    * - VSS
-     - 0.762 mV (0.064%)
-     - 2.1%
-     - 2.936% (35.2 mV at 1.2 V)
+     - 1.041 mV (0.087%)
+     - 2.9%
+     - 2.913% (35.0 mV at 1.2 V)
 
-Source: R6b's sign-off (``ir`` check), static, with ideal supplies at the 894
+Source: R7's sign-off (``ir`` check), static, with ideal supplies at the 894
 crossings.
 
 The three power figures are for the chip's supply planning. The macros column is the
@@ -450,28 +461,29 @@ energy instead.
      - Macros (mW)
      - Total, SRAM accesses counted (mW)
    * - full load (``workload``)
-     - 58.624
-     - 45.932
-     - 15.856
+     - 47.344
+     - 34.652
+     - 10.407
      - 12.693
-     - 73.655
+     - 62.375
    * - idle
-     - 4.330
-     - 4.324
-     - 4.091
+     - 2.634
+     - 2.629
+     - 2.397
      - 0.005
-     - 4.330
+     - 2.634
    * - two lanes (``twolane``)
-     - 22.673
-     - 19.935
-     - 8.956
+     - 17.434
+     - 14.697
+     - 5.762
      - 2.738
-     - 28.109
+     - 22.871
 
-Source: R6b's ``make power_runs`` on the final netlist at the typical corner
-(1.2 V, 25 C), with the views' typical SPEF and each run's gate-level activity. On the
-same workload window the sign-off reads 49.0 mW with its own SPEF (R6b, ``power``
-check).
+Source: R7b's ``make power_runs`` on the final netlist at the typical corner
+(1.2 V, 25 C), with the views' typical SPEF and each run's gate-level activity. That
+SPEF is the sign-off command's own extraction of the final layout. Every figure that
+includes the SRAMs rests on their typical-only abstract Liberty views and is an
+estimate. On the same workload window R7's sign-off reads 47.1 mW (``power`` check).
 
 Fill and density
 ----------------
@@ -490,8 +502,8 @@ On its own the block is below the global minimum on every layer and below the wi
 minimum on Metal1 to Metal5, so fill over it is required, not optional. The western
 middle band, where the lanes sit between the macro rows, is the sparsest window on
 most layers. Fill adds coupling capacitance that the views' SPEF and Liberty do not
-contain, and the block's slow-corner setup slack is already negative at one endpoint,
-so the chip must time the block with its fill extracted.
+contain, and the block's slow-corner setup slack is 0.478 ns (R7's sign-off), so the
+chip must time the block with its fill extracted.
 
 .. list-table::
    :header-rows: 1
@@ -503,43 +515,43 @@ so the chip must time the block with its fill extracted.
      - Densest 800 um window
      - Sparsest window at (um)
    * - Metal1
-     - 1.354
-     - 27.0%
+     - 1.346
+     - 26.8%
      - 20.3%
-     - 30.5%
+     - 30.6%
      - x 0 to 800, y 400 to 1,200
    * - Metal2
-     - 0.882
-     - 17.6%
+     - 0.871
+     - 17.3%
      - 5.5%
-     - 20.6%
+     - 20.2%
      - x 0 to 800, y 400 to 1,200
    * - Metal3
-     - 1.065
-     - 21.2%
-     - 8.9%
-     - 25.5%
+     - 1.045
+     - 20.8%
+     - 8.7%
+     - 24.6%
      - x 0 to 800, y 400 to 1,200
    * - Metal4
-     - 0.983
-     - 19.6%
-     - 4.9%
-     - 25.1%
+     - 0.963
+     - 19.2%
+     - 4.0%
+     - 24.0%
      - x 1,200 to 2,000, y 400 to 1,200
    * - Metal5
-     - 0.484
-     - 9.6%
-     - 3.9%
-     - 13.3%
+     - 0.472
+     - 9.4%
+     - 4.1%
+     - 12.1%
      - x 0 to 800, y 400 to 1,200
    * - TopMetal1
-     - 0.689
-     - 13.7%
-     - 13.2%
+     - 0.685
+     - 13.6%
+     - 13.1%
      - 15.9%
-     - x 1,600 to 2,400, y 0 to 800
+     - x 1,600 to 2,400, y 977 to 1,777
 
-Source: ``make metal_density`` on R6b's ``6_final.gds``, which holds the standard
+Source: ``make metal_density`` on R7b's ``6_final.gds``, which holds the standard
 cells' and the SRAMs' own layouts. Each layer is its drawing, filler and slit
 datatypes combined as in the kit's density deck, over the die of 5.022 mm2. The 28
 windows step by 400 um from the south-west corner, with a last row and column on the
