@@ -80,3 +80,21 @@ before the clock tree.
      - 0 (KLayout DRC); antenna clean
      - 1.264 (71,881 cells)
      - ``04_eco_and_whole_signoff.rst``
+   * - R7: wire model fitted to sign-off extraction, repair on global routes, ECO rounds on touched nets; ``make signoff`` from a clean checkout of ``309aaef``
+     - ``make signoff``, SIGNOFF FAIL
+     - +0.478 (sign-off)
+     - 0 (sign-off)
+     - +0.078 (sign-off)
+     - 0
+     - 0 (KLayout DRC); antenna clean
+     - 1.238 (70,287 cells)
+     - ``05_wire_model_and_incremental_eco.rst``
+   * - R7b: as R7 with a buffer at each SRAM input over 0.45 ns; ``make signoff`` of ``67f9aa9`` from the ECO stage
+     - ``make signoff``, SIGNOFF PASS
+     - +0.480 (sign-off)
+     - 0 (sign-off)
+     - +0.079 (sign-off)
+     - 0
+     - 0 (KLayout DRC); antenna clean
+     - 1.240 (70,407 cells)
+     - ``05_wire_model_and_incremental_eco.rst``

@@ -10,42 +10,70 @@ AXI4-Streams. Software loads the five table SRAMs and the registers over AXI4-Li
 
 ![Layout of wfc](doc/layout.png)
 
-**Status: not signed off.** RTL, testbench, model, the flow to GDS and the
-hand-off views are in place, and `make signoff` reaches a verdict from a clean
-checkout; the misses stand in `signoff/pending` with their figures.
+**Status: signed off, release 1.0 not yet cut.** `make signoff` of `67f9aa9`
+(R7b) gives SIGNOFF PASS for `wfc`, and the project's own checks pass on the same
+final layout (insertion and skew in both modes at both corners, clock gating, scan
+shift, TopMetal2, the three power runs), except one port figure of `check_views`
+that stands in `signoff/pending`. R7b's build was copied from R7, a clean
+`make signoff` of `309aaef`, through detailed routing, where the two commits'
+inputs are equal; a run of `67f9aa9` from an empty build folder has not been made.
+`signoff run --release` on R7b's build passed every check but `record`, which it
+compared with the `runs/signoff.csv` committed before R7b's `--record` run renewed
+it. A second `--release` run had not finished when this was written, so release
+1.0 is not yet cut and no `v1.0` tag exists.
 
 ## Targets and results
 
-Figures from the runs named in `runs/index.rst`. R6b is the committed flow's
-`make signoff` (the sign-off command, the views and the own checks on the final
-layout); the record is `runs/04_eco_and_whole_signoff.rst`.
+Figures from the runs in `runs/index.rst`. R7 is `make signoff` from a clean checkout of `309aaef`; R7b is `make signoff` of `67f9aa9`, which adds buffers at slow SRAM inputs to the ECO stage, with its build copied from R7 through detailed routing. The records are `runs/05_wire_model_and_incremental_eco.rst` and the ones before it.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at 103 MHz, slow corner, 5% OCV | slack at least 0 | -0.240 ns at one endpoint (sign-off) | R6b |
-| Hold at the fast corner | slack at least 0 | +0.051 ns in both modes, output hold met (sign-off) | R6b |
-| Clock insertion at every flop and SRAM clock pin | at most 2.7 ns | 2.29 ns slow, 0.99 ns fast (own check, both modes) | R6b |
-| Clock skew | at most 0.6 ns | 0.541 ns slow, 0.228 ns fast | R6b |
+| Setup at 103 MHz, slow corner, 5% OCV | slack at least 0 | +0.480 ns (func), output setup +2.306 ns (sign-off) | R7b |
+| Hold at the fast corner | slack at least 0 | +0.079 ns in both modes, output hold +0.144 ns (sign-off) | R7b |
+| Slew, capacitance and fanout | within the Liberty limits | 19 of 19 items pass (sign-off) | R7b |
+| Clock insertion at every flop and SRAM clock pin | at most 2.7 ns | 2.670 ns slow, 1.237 ns fast, both modes (own check on the sign-off SPEF) | R7b |
+| Clock skew | at most 0.6 ns | 0.516 ns slow, 0.300 ns fast | R7b |
 | Write latency, set to event buffer | at most 14 cycles | 12 cycles, measured at the ports | bench |
 | Throughput | one set per cycle | 1,000 sets per 1,000 offered | bench |
-| Outline | 1.6:1 at 53% starting utilization | core 2,806.56 x 1,753.92 um, 52.85%; die 2,826.72 x 1,776.60 um | R5 |
-| Size | about 32,000 placed cells (estimate) | 51,256 synthesized, 71,881 placed and routed (no fill), 60.71% final utilization | R6b |
-| Clock gating | at least 90% of flops gated | 99.40% of 9,025 flops, none behind more than two gates | R6b |
-| Idle standard-cell power | at most 15% of full load | 9.41% (4.32 of 45.9 mW), final netlist, extracted parasitics | R6b |
-| Two-lane total power | at most 40% of full load | 38.68% (22.7 of 58.6 mW), final netlist, extracted parasitics | R6b |
-| Static IR drop | at most 3% per rail | 0.06% (0.76 mV) on VSS, 0.04% on VDD, each rail fed at the chip's 894 TopMetal2 crossings (sign-off) | R6b |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or GDS | R6b |
+| Operand isolation | multiplier inputs of disabled lanes and divider inputs between hits hold still | no change in any testbench run on RTL (92,520 disabled-lane cycles in `twolane`, 107,278 divider cycles in `workload`); both mutants caught by `tests/isolation_fails.sh` | bench, CI |
+| Outline | 1.6:1 at 53% starting utilization, die at most 5,021,951 um2 | core 2,806.56 x 1,753.92 um, 52.85%; die 2,826.72 x 1,776.60 um | R5, R7b |
+| Size | about 32,000 placed cells (estimate) | 51,256 synthesized, 70,407 placed and routed (no fill) | R7b |
+| Clock gating | at least 90% of flops gated | 99.40% of 9,025 flops, none behind more than two gates | R7b |
+| Idle standard-cell power | at most 15% of full load | 7.59% (2.63 of 34.65 mW), final netlist, sign-off SPEF | R7b |
+| Two-lane total power | at most 40% of full load | 36.82% (estimate: SRAMs from abstract views) | R7b |
+| Static IR drop | at most 3% per rail | 0.06% (0.72 mV) on VDD, 0.09% (1.04 mV) on VSS, each rail fed at the chip's 894 TopMetal2 crossings (sign-off) | R7b |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or GDS | R7b |
 | Pins | ADC and event west, streams east, AXI4-Lite north | held by `flow/check_floorplan.py` in CI | CI |
-| Full scan | eight chains | 8 chains (173 on `aclk`, 1,264 or 1,265 on `clk`), shift simulation passes on the final netlist | R6b |
-| DRC and LVS | clean | KLayout DRC with the kit's deck: no marker (metal density not checked); LVS passes (11 of 11) | R6b |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, with the setup and slew misses in `signoff/pending` and three checks failing only on rows of the earlier list; with the list as committed, OPEN | R6b |
+| Full scan | eight chains | 8 chains (173 on `aclk`, 1,264 or 1,265 on `clk`), shift simulation passes on the final netlist | R7b |
+| DRC and LVS | clean | KLayout DRC with the kit's decks: no marker (metal density not judged, no fill in the block); LVS passes (11 of 11) | R7b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) | R7b |
 
 The RTL is frozen at R5: synthesized standard-cell area 0.877 mm2, macro area
 1.724 mm2, and the 53% outline at 1.6:1 gives a core of 2,806.56 x 1,753.92 um in a
-die of 2,826.72 x 1,776.60 um. No RTL changed after the freeze. The power figures
-come from `make power_runs` on the final netlist at the typical corner, with the
-SPEF that `make views` extracts; OpenSTA undercounts the SRAMs' access power, so
-the script also counts accesses (two lanes 38.16% that way) and judges the larger.
+die of 2,826.72 x 1,776.60 um (5,021,951 um2, the limits' die-area goal). No RTL
+changed after the freeze. The power figures come from `make power_runs` on the
+final netlist at the typical corner, with the sign-off command's typical SPEF of
+the final layout; the SRAM figures rest on the kit's typical-only abstract views
+and are estimates. OpenSTA undercounts the SRAMs' access power, so the script also
+counts accesses from the simulation and judges the larger. The full report is
+`build/wfc/reports/power.rst`; an excerpt is in `runs/05_wire_model_and_incremental_eco.rst`.
+
+## Hand-off views
+
+`make views` builds them from the final database into `build/wfc/views/`, and
+`check_views` compares them with the sign-off report of the same database.
+
+| View | Files |
+|---|---|
+| Layout | `wfc.gds` |
+| Abstract | `wfc.lef` (supplies on TopMetal1, nothing on TopMetal2) |
+| Netlist | `wfc.v` |
+| Timing models | `wfc_slow.lib`, `wfc_typ.lib`, `wfc_fast.lib`, each written in a session of its own |
+| Parasitics | `wfc_slow.spef`, `wfc_typ.spef`, `wfc_fast.spef`, the sign-off command's extraction |
+| Constraints | `wfc_func.sdc`, `wfc_shift.sdc` |
+
+`doc/integration.rst` gives what a chip needs to place, connect, time, feed and
+fill the block, with the run of each figure.
 
 ## Building and testing
 
@@ -54,23 +82,29 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, `signoff run signoff/wfc.toml --only
-lock,design,bench,coverage,mutants`, the testbench's negative check, the four-state
-simulation, the flow through placement, `signoff run --early` on the placed
-database and the floorplan, constraint and supply checks with their negative cases
-(about 15 minutes on this machine).
+lock,design,bench,coverage,mutants`, the testbench's negative check, the operand
+isolation checks with their two mutants (`tests/isolation_fails.sh`), the
+four-state simulation, the flow through placement, `signoff run --early` on the
+placed database, the floorplan, constraint and supply checks with their negative
+cases, and the views check's negative cases (15 minutes on this machine for
+`309aaef`).
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`,
-`eco` (repair on the sign-off command's SPEF of the routed database, then
-rerouting), `final`, `gds`, `views` (hand-off views), `checks` (scan shift, clock
-gating, power runs) and `signoff` (everything from a clean checkout to GDS, then
-the sign-off command with `--record`, beside the views and the project's own
-checks; 285 minutes for R6 on this machine, with another run beside it). `build/` may be
-a link to a cache folder.
+Stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`
+(rounds of repair on the sign-off command's SPEF, rerouting only the touched
+nets), `final` and `gds`. Then `views` (hand-off views), `check_clock_tree`,
+`check_top_metal`, `checks` (scan shift, clock gating, power runs),
+`area_report`, `correlation`, `metal_density` and `wire_rc` (refits the wire model
+to a routed build). `make signoff` builds everything from a clean checkout to GDS
+and runs the sign-off command with `--record` beside the views and the project's
+own checks (R7: 107 minutes to GDS on 8 threads, about 110 minutes more for the
+sign-off command, most of it the DRC deck). `build/` may be a link to a cache
+folder.
 
 Tools: the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed
-off; the ECO stage also takes its SPEF of the routed database), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the
-Debian packages the scripts call (`bc`, `make`).
+off; the ECO stage and the views also take its SPEF), Yosys with read_slang,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP
+SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages the scripts call
+(`bc`, `make`).
 
 ## Layout of the repository
 
@@ -80,7 +114,7 @@ Debian packages the scripts call (`bc`, `make`).
 | `tb/`, `tests/` | Top-level testbench, generated cases and their generator, unit benches, four-state and scan simulations, negative cases |
 | `model/` | Bit-exact Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | OpenROAD and Yosys stages, Python on OpenDB for floorplan, pins, clock tree and checks |
+| `flow/` | OpenROAD and Yosys stages, Python on OpenDB for floorplan, pins, clock tree, wire model and checks |
 | `signoff/` | Sign-off configuration, locked limits, pending items, the project's own checks |
 | `doc/` | Plan (specification), interface, integration notes, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
