@@ -1,5 +1,5 @@
-Wire model from sign-off extraction, repair on global routes and an incremental ECO (R7)
-======================================================================================
+Wire model from sign-off extraction, repair on global routes and an incremental ECO (R7, R7b)
+=============================================================================================
 
 R6b missed sign-off by one setup endpoint and eleven slews, and the flow did not
 see the design that sign-off judged. Three causes were traced, each to a stage
@@ -86,8 +86,8 @@ too high. Repeaters every 1,000 um gave 2.57 ns and a skew of 0.485 ns, and
 Global route
 ------------
 
-Setup had gone from -0.022 ns after the tree to -0.833 ns at global route in R6,
-and detailed routing started there. Placement is now timing-driven, and the global
+Setup had gone from -0.022 ns after the tree to -0.833 ns at global route in an
+earlier run, and detailed routing started there. Placement is now timing-driven, and the global
 route stage repairs slew and capacitance (10% margins), setup (0.1 ns margin) and
 hold (0.1 ns, ``scan_en`` free) on its own routes before the router starts.
 
@@ -100,7 +100,9 @@ sign-off command, repairs, and drops only the wires of nets on new and resized
 cells. Should the router stop on a pin without access point (DRT-1231), that
 instance's nets are dropped too, and after three stops every net. A trial of the
 first round on R6b's routed database buffered 416 SRAM outputs and repaired 589
-cells, dropped 640 nets and routed them in 7 minutes with no violation. Antenna
+cells, dropped 640 nets and routed them in 7 minutes with no violation. The trial
+stopped before writing its database, because its script was edited while it ran,
+so its result was not extracted. Antenna
 rounds now stop when ``repair_antennas`` inserts no diode: it reported success
 with none, and each round cost another detailed route.
 
@@ -125,7 +127,7 @@ ECO rounds 34 minutes).
      - +0.024
    * - global route
      - global-route estimate
-     - -0.120 (R6: -0.833)
+     - -0.120
      - -0.025
    * - global route, repaired
      - global-route estimate
