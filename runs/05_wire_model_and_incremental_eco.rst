@@ -400,7 +400,9 @@ Not run or not judged
   still going, passed every check but ``record``, which compared with the
   ``runs/signoff.csv`` of R6b (``fail setup_slack_ns: 0.47975, recorded as
   -0.24032``, and the power and wire length). R7b's ``--record`` then renewed the
-  file; a second ``--release`` run had not finished when this record was written.
+  file, and a second ``--release`` run on the same build then read ``SIGNOFF PASS
+  wfc: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (``record`` 20
+  of 20).
 * Metal density is not judged by the sign-off DRC and the block carries no fill
   (``make metal_density`` gives the figures for the chip's fill).
 * Balancing delay still sits above the level-1 gates: the clock balance pads were

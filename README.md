@@ -10,17 +10,17 @@ AXI4-Streams. Software loads the five table SRAMs and the registers over AXI4-Li
 
 ![Layout of wfc](doc/layout.png)
 
-**Status: signed off, release 1.0 not yet cut.** `make signoff` of `67f9aa9`
-(R7b) gives SIGNOFF PASS for `wfc`, and the project's own checks pass on the same
-final layout (insertion and skew in both modes at both corners, clock gating, scan
-shift, TopMetal2, the three power runs), except one port figure of `check_views`
-that stands in `signoff/pending`. R7b's build was copied from R7, a clean
-`make signoff` of `309aaef`, through detailed routing, where the two commits'
-inputs are equal; a run of `67f9aa9` from an empty build folder has not been made.
-`signoff run --release` on R7b's build passed every check but `record`, which it
-compared with the `runs/signoff.csv` committed before R7b's `--record` run renewed
-it. A second `--release` run had not finished when this was written, so release
-1.0 is not yet cut and no `v1.0` tag exists.
+**Status: signed off, release 1.0.** `make signoff` of `67f9aa9` (R7b) gives
+SIGNOFF PASS for `wfc`, and `signoff run signoff/wfc.toml --release` on the same
+build passes (30 checks, record included). The project's own checks pass on the
+same final layout (insertion and skew in both modes at both corners, clock gating,
+scan shift, TopMetal2, the three power runs), except one port figure of
+`check_views` that stands in `signoff/pending`. R7b's build was copied from R7, a
+clean `make signoff` of `309aaef`, through detailed routing, where the two
+commits' inputs are equal; a run of the release from an empty build folder has not
+been made. Release 1.0 is the flow and RTL of `67f9aa9`; the commits after it
+change only documents, `runs/`, `signoff/pending` and `doc/layout.png`, and the tag
+`v1.0` marks the commit that lands them.
 
 ## Targets and results
 
