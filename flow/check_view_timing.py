@@ -122,6 +122,28 @@ def read_signoff(path):
     return facts
 
 
+# PORT TABLE
+# Written by flow/views_corner.tcl in the model's own session: each port's worst
+# setup and hold slack, with the ends of that path.
+# Clock ports carry the delay of the SDC's driver: sign-off's clock edge comes
+# through it, the model's edge is at the port.
+def read_ports(path):
+    table = {}
+    drivers = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 3 and fields[1] == "driver":
+                drivers[fields[0]] = float(fields[2])
+            elif len(fields) == 5 and fields[1] in ("setup", "hold", "output setup", "output hold"):
+                table[(fields[0], fields[1])] = (float(fields[2]), fields[3], fields[4])
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line")
+    return table, drivers
+
+
 def uncertainty(facts, launch, capture, side):
     table = facts["uncertainty"]
     if (launch, capture, side) in table:
@@ -147,10 +169,14 @@ def instance(pin):
 
 
 # PER CORNER
-# Figures are taken against the clock edge at the block's clock port. The model
-# has no uncertainty, derate or port driver, so the sign-off figure may be more
-# pessimistic by the derate on the clock and data delays of the path, and either
-# may differ from the other by the tolerance.
+# Figures are taken against the clock edge at the block's clock port, which
+# sign-off's clock reaches through the SDC's driver. Each
+# port's figure comes from its worst path in the port table, which the session
+# timed on the sign-off extraction with the sign-off constraints, and which is
+# held to the sign-off report's port paths above. The model has no
+# uncertainty, derate or port driver, so the timed figure may be more
+# pessimistic by the derate on the clock and data delays of the path, and
+# either may differ from the other by the tolerance.
 report = os.path.join(arguments.signoff, "report.json")
 database = None
 try:
@@ -166,10 +192,13 @@ verdict("signoff report", problems, f"{arguments.database} sha256 {database[:16]
 for corner in arguments.corners:
     check = f"timing {corner}"
     model_path = os.path.join(arguments.views, f"{design}_{corner}.lib")
+    ports_path = os.path.join(arguments.views, f"{design}_{corner}_ports.tsv")
     folders = sorted(glob.glob(os.path.join(arguments.signoff, "timing", arguments.mode, f"{corner}_*")))
     problems = []
     if not os.path.isfile(model_path):
         problems.append(f"{model_path} is missing")
+    if not os.path.isfile(ports_path):
+        problems.append(f"{ports_path} is missing")
     if len(folders) != 1:
         problems.append(f"the sign-off report has {len(folders)} {arguments.mode} timing folders for {corner}")
     if problems:
@@ -179,6 +208,7 @@ for corner in arguments.corners:
     try:
         comment, model_checks, model_outputs, unread = read_model(model_path)
         facts = read_signoff(facts_path)
+        table, drivers = read_ports(ports_path)
     except (OSError, ValueError, IndexError) as error:
         verdict(check, [str(error)], "cannot be judged")
         continue
@@ -192,17 +222,50 @@ for corner in arguments.corners:
         problems.append(f"the model is of database {stamp.group(1)[:16]}, the sign-off of {database[:16]}")
     port_of = {name: port for name, (period, port) in facts["clocks"].items()}
 
-    # Worst slack by port: inputs as startpoints, outputs as endpoints.
-    worst = {}
+    # The port table against the sign-off report. The report keeps the worst
+    # path into each endpoint, so a port path that it lists is one of the
+    # port's paths: none may be worse than the table's worst, and the table's
+    # own worst path, where listed, must read the same. Where another path is
+    # worse at the table's endpoint, the report's slack there may not exceed
+    # the table's.
+    endpoint_worst = {}
+    for kind, slack, endpoint, startpoint in facts["slacks"]:
+        if kind not in endpoint_worst:
+            endpoint_worst[kind] = {}
+        if endpoint not in endpoint_worst[kind] or slack < endpoint_worst[kind][endpoint][0]:
+            endpoint_worst[kind][endpoint] = (slack, startpoint)
+    listed = 0
     for kind, slack, endpoint, startpoint in facts["slacks"]:
         if kind in ("setup", "hold") and "/" not in startpoint:
-            key, register = (startpoint, kind), instance(endpoint)
+            key = (startpoint, kind)
         elif kind in ("output setup", "output hold"):
-            key, register = (endpoint, kind), instance(startpoint)
+            key = (endpoint, kind)
         else:
             continue
-        if key not in worst or slack < worst[key][0]:
-            worst[key] = (slack, register)
+        listed += 1
+        if key not in table:
+            problems.append(f"{key[0]} {kind}: sign-off lists a path, the port table none")
+            continue
+        worst_slack, table_start, table_end = table[key]
+        if slack < worst_slack - arguments.tolerance:
+            problems.append(f"{key[0]} {kind}: sign-off lists {slack:.3f} ns to {endpoint}, "
+                            f"the port table's worst is {worst_slack:.3f} ns")
+        elif (startpoint, endpoint) == (table_start, table_end) and abs(slack - worst_slack) > arguments.tolerance:
+            problems.append(f"{key[0]} {kind}: sign-off reads {slack:.3f} ns on the path of the port table's "
+                            f"worst, the table {worst_slack:.3f} ns")
+    for (port, kind), (worst_slack, table_start, table_end) in sorted(table.items()):
+        at = endpoint_worst.get(kind, {}).get(table_end)
+        if at and at[0] > worst_slack + arguments.tolerance:
+            problems.append(f"{port} {kind}: sign-off reads {at[0]:.3f} ns at {table_end}, "
+                            f"the port table {worst_slack:.3f} ns on a path into it")
+    if listed == 0:
+        problems.append("the sign-off report lists no port path")
+
+    # Worst slack by port, from the port table: inputs as startpoints, outputs
+    # as endpoints.
+    worst = {}
+    for (port, kind), (slack, startpoint, endpoint) in table.items():
+        worst[(port, kind)] = (slack, instance(startpoint if kind.startswith("output") else endpoint))
 
     compared = 0
     largest = (0.0, "")
@@ -219,6 +282,10 @@ for corner in arguments.corners:
         mean = facts["reference"][budget_clock]
         register_clock, latency = facts["sinks"].get(register, (budget_clock, mean))
         edge_pin = port_of[register_clock]
+        if edge_pin not in drivers:
+            problems.append(f"{port}: the port table gives no driver delay at clock port {edge_pin}")
+            continue
+        driver = drivers[edge_pin]
         if kind in ("setup", "hold"):
             figure = "setup" if kind == "setup" else "hold"
             if (port, figure, edge_pin) not in model_checks:
@@ -226,10 +293,10 @@ for corner in arguments.corners:
                 continue
             model = model_checks[(port, figure, edge_pin)] + uncertainty(facts, budget_clock, register_clock, figure)
             if kind == "setup":
-                signoff = relation(facts, budget_clock, register_clock) - mean - delay - slack
+                signoff = relation(facts, budget_clock, register_clock) - mean - delay - slack + driver
                 data = max(0.0, model + latency)
             else:
-                signoff = mean + delay - slack
+                signoff = mean + delay - slack - driver
                 data = max(0.0, latency - model)
             pessimism = signoff - model
             path = mean + latency + data
@@ -242,11 +309,11 @@ for corner in arguments.corners:
             if kind == "output setup":
                 model = max(delays)
                 signoff = (relation(facts, register_clock, budget_clock) + mean - delay - slack
-                           - uncertainty(facts, register_clock, budget_clock, "setup"))
+                           - uncertainty(facts, register_clock, budget_clock, "setup") - driver)
                 pessimism = signoff - model
             else:
                 model = min(delays)
-                signoff = slack + mean + delay + uncertainty(facts, register_clock, budget_clock, "hold")
+                signoff = slack + mean + delay + uncertainty(facts, register_clock, budget_clock, "hold") - driver
                 pessimism = model - signoff
             path = mean + model
         compared += 1
@@ -259,7 +326,8 @@ for corner in arguments.corners:
             largest = (excess, f"{port} {kind}")
     if compared == 0:
         problems.append("no port figure could be compared")
-    verdict(check, problems, f"{compared} port figures against {os.path.relpath(facts_path)}, "
+    verdict(check, problems, f"{compared} port figures from {os.path.relpath(ports_path)}, "
+            f"{listed} port paths of {os.path.relpath(facts_path)} against them, "
             f"worst {largest[1]} at {largest[0]:+.3f} ns against its limit, "
             f"{len(set(skipped))} ports without a budget against the mean arrival")
 

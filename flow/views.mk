@@ -7,9 +7,15 @@ SIGNOFF_REPORT ?= build/signoff/$(DESIGN)
 export VIEWS VIEW_ODB
 export VIEW_THREADS := 4
 
-export VIEW_LIBS_slow := $(SLOW_LIBS)
-export VIEW_LIBS_fast := $(FAST_LIBS)
-export VIEW_LIBS_typ := $(PLATFORM_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+# The timing models are written with the standard-cell Liberty that the
+# sign-off command reads (the flow platform's copy, revision 0.1.3), so that
+# they agree with the block's sign-off timing. The flow's own steps read the
+# kit's revision 0.1.4, whose delays put port paths up to 0.1 ns apart from
+# sign-off's at the slow corner. The SRAM views are the kit's in both.
+VIEW_CELL_LIBS := $(PLATFORM_REF)/lib
+export VIEW_LIBS_slow := $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
+export VIEW_LIBS_fast := $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %stdcell_fast_1p32V_m40C.lib,$(FAST_LIBS))
+export VIEW_LIBS_typ := $(VIEW_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 
@@ -54,7 +60,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_spef,$(corner))))
 # TIMING MODELS
 # Each corner runs in a session of its own.
 $(addprefix $(STAMPS)/views_,$(VIEW_CORNERS)): $(STAMPS)/views_%: $(VIEW_ODB) $(SDC_FILES) flow/views_corner.tcl \
-  $(PLATFORM_DIR)/copied FORCE
+  $(PLATFORM_DIR)/copied $(foreach corner,$(VIEW_CORNERS),$(VIEW_CELL_LIBS)/sg13g2_stdcell_$(VIEW_SIGNOFF_$(corner)).lib) FORCE
 	$(call stamp,VIEW_THREADS VIEW_LIBS_$*)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_% $(VIEWS)/$(DESIGN)_%.spef
@@ -97,19 +103,25 @@ check_views: $(VIEW_FILES)
 	cat $(REPORTS)/7_views_check.txt; exit $$status
 
 # The bad case breaks the LEF, the Liberty, one SPEF and both SDCs, and the
-# check must fail on exactly the listed items. The other case holds the model
-# of an earlier database against a later sign-off report, and the timing
-# comparison must fail on exactly the listed ports.
+# check must fail on exactly the listed items. The other cases hold an earlier
+# database's model against a later sign-off report: views_other_db with the
+# later database's port table, where the model comparison must fail on the
+# listed ports, and views_other_db_table with the earlier one's, where the
+# table must fail against the report's port paths on the listed ports. Both
+# are made by tests/cases/views_other_db/make_case.py.
+VIEW_CASES := views_other_db views_other_db_table
 check_views_fails: $(PLATFORM_DIR)/copied
 	@mkdir -p $(BUILD)/tests
 	! $(PYTHON) flow/check_views.py tests/cases/views_bad --design wfc --corners slow typ --modes func shift \
 	  >$(BUILD)/tests/views_bad.log 2>&1
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/views_bad.log \
 	  | diff tests/cases/views_bad/expected_failures.txt -
-	! $(PYTHON) flow/check_view_timing.py tests/cases/views_other_db --design wfc --corners slow \
-	  --signoff tests/cases/views_other_db/signoff >$(BUILD)/tests/views_other_db.log 2>&1
-	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/views_other_db.log \
-	  | diff tests/cases/views_other_db/expected_failures.txt -
-	sed -n 's/^     \(.*\) \(setup\|hold\|output setup\|output hold\): model .*/\1 \2/p' $(BUILD)/tests/views_other_db.log \
-	  | diff tests/cases/views_other_db/expected_ports.txt -
-	@echo "check_views failed as expected on tests/cases/views_bad and tests/cases/views_other_db"
+	for case in $(VIEW_CASES); do \
+	  ! $(PYTHON) flow/check_view_timing.py tests/cases/$$case --design wfc --corners slow \
+	    --signoff tests/cases/$$case/signoff >$(BUILD)/tests/$$case.log 2>&1 || exit 1; \
+	  sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/$$case.log \
+	    | diff tests/cases/$$case/expected_failures.txt - || exit 1; \
+	  sed -n 's/^     \([^ ]*\) \(setup\|hold\|output setup\|output hold\): .*/\1 \2/p' $(BUILD)/tests/$$case.log \
+	    | sort -u | diff tests/cases/$$case/expected_ports.txt - || exit 1; \
+	done
+	@echo "check_views failed as expected on tests/cases/views_bad, $(VIEW_CASES)"

@@ -4,15 +4,19 @@ import os
 import re
 
 parser = argparse.ArgumentParser()
-parser.add_argument("model", help="a slow timing model written by flow/views_corner.tcl")
+parser.add_argument("model", help="a slow timing model written by flow/views_corner.tcl, with its port table beside it")
 parser.add_argument("signoff", help="the sign-off command's output folder for a later database")
+parser.add_argument("--table", help="the port table to excerpt; by default the one beside the model")
+parser.add_argument("--out", help="the case folder; by default this one")
 parser.add_argument("--corner", default="slow_1p08V_125C")
 parser.add_argument("--ports", nargs="+", default=[
     "adc_data[0]", "adc_data[102]", "evt_start", "scan_in[0]", "s_axil_awaddr[14]",
-    "m_axis_wave_tdata[36]", "scan_out[0]", "s_axil_awready", "s_axil_rdata[8]"])
+    "m_axis_wave_tdata[36]", "scan_out[0]", "s_axil_awready", "s_axil_rdata[8]", "s_axil_araddr[5]",
+    "scan_in[1]", "scan_in[3]", "scan_in[6]", "s_axil_rdata[9]", "s_axil_rdata[16]", "scan_out[5]"])
 arguments = parser.parse_args()
 
-here = os.path.dirname(os.path.abspath(__file__))
+here = arguments.out or os.path.dirname(os.path.abspath(__file__))
+os.makedirs(here, exist_ok=True)
 ports = set(arguments.ports)
 note = "excerpt made by tests/cases/views_other_db/make_case.py"
 
@@ -24,6 +28,14 @@ pins = re.findall(r'^(    pin\("([^"]+)"\)\s*\{.*?^    \})', text, re.S | re.M)
 kept = [block for block, name in pins if name in ports or name in ("clk", "aclk")]
 with open(os.path.join(here, "wfc_slow.lib"), "w") as handle:
     handle.write(f"/* {note} */\n" + header + '  cell ("wfc") {\n' + "\n".join(kept) + "\n  }\n}\n")
+
+# PORT TABLE EXCERPT
+with open(arguments.table or arguments.model.replace(".lib", "_ports.tsv")) as handle:
+    rows = [line for line in handle
+            if line.startswith("#") or line.split("\t")[0] in ports or line.split("\t")[1] == "driver"]
+with open(os.path.join(here, "wfc_slow_ports.tsv"), "w") as handle:
+    handle.write(f"# {note}\n")
+    handle.writelines(rows)
 
 # SIGN-OFF EXCERPT
 with open(os.path.join(arguments.signoff, "report.json")) as handle:
