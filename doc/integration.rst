@@ -12,8 +12,13 @@ connect, time and fill the block.
 Measured figures come from the run named beside them. R7 is ``make signoff`` from a
 clean checkout of commit 309aaef. R7b is ``make signoff`` of commit 67f9aa9, whose
 ECO stage also buffers the SRAM inputs, with its build folder seeded from R7 through
-detailed routing. R7b therefore has R7's pins, LEF, clock tree and scan chains. In
-each run the final layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views
+detailed routing. R7b therefore has R7's pins, LEF, clock tree and scan chains.
+R9, the release run, is ``make signoff`` of commit c49732c from a clean checkout
+and an empty build folder. Its ``6_final.odb`` equals R7b's byte for byte (SHA-256
+b10c13e9196b1876...), its routed database before the ECO equals R7's, and its GDS
+differs from R7b's only in the records' time stamps, so every figure below that
+names R7 or R7b holds for R9; the figures that R9's own reports were read for
+say so. In each run the final layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views
 are in ``build/wfc/views/``, and the sign-off report is
 ``build/signoff/wfc/report.json``. Every measured figure stands once, in one of the
 tables below, so that a later run replaces it there. Limits that come from the
@@ -48,18 +53,35 @@ the models carry the wires that sign-off times. The slow and fast files scale th
 capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``) and use ``|`` as the
 hierarchy divider. Each Liberty model is written in a session with its corner
 alone loaded, so the fast model carries fast clock-to-output delays, and its
-``comment`` holds the database's SHA-256. The models carry no clock uncertainty,
-derate or port driver, and their clock-to-output delay is the late arrival only,
-so a chip hold check at the outputs reads up to 0.08 ns optimistic at the fast
-corner (R6b's models against R6b's sign-off). The SDC files source nothing and name no build path.
+``comment`` holds the database's SHA-256. The models are timed with the
+standard-cell Liberty that the sign-off command reads (revision 0.1.3, the flow
+platform's copy of the kit's views); the flow's own steps read the kit's revision
+0.1.4, which puts port paths up to 0.1 ns apart at the slow corner. The models
+carry no clock uncertainty, derate or port driver: their clock edge is at the
+block's clock port, and the chip adds its own drivers, derate and uncertainty.
+Their clock-to-output delay is the late arrival only, so a chip hold check at the
+outputs reads up to 0.08 ns optimistic at the fast corner (R6b's models against
+R6b's sign-off). The SDC files source nothing and name no build path.
 
-``check_views`` compares every port figure of each model (input setup and hold,
-clock-to-output against the output budgets) with sign-off's per-port slacks of
-the same database, and accepts 0.05 ns plus the 5% derate of the path on the side
-where sign-off is more pessimistic. It also checks the LEF's layers and the SDC
-files, and fails on models of another database. R7's views failed it at the fast
-corner on one figure, the hold time at ``evt_start``, which the model gives as
-0.627 ns and the sign-off as 0.484 ns. The model is the stricter of the two there.
+Beside each model, ``wfc_CORNER_ports.tsv`` lists every port's worst setup and
+hold slack with the SDC's drivers, as the sign-off command times them, with the
+ends of that path, and the driver delay at each clock port. ``check_views``
+holds each model's port figures (input setup and hold, clock-to-output against
+the output budgets) to that table, referred to the clock port, and accepts
+0.05 ns plus the 5% derate of the path on the side where the table is more
+pessimistic. It holds the table in turn to every port path in the sign-off
+report of the same database: none may be worse than the table's worst by more
+than 0.05 ns, and the table's own worst path, where the report lists it, must
+read the same within 0.05 ns. The report keeps only the worst path into each
+endpoint, so it alone cannot give a port's worst figure: ``evt_start``'s worst
+hold path at the fast corner ends at a register whose worst path starts at
+another register. Comparing with the report alone, R7's and R7b's models failed
+on that figure (model 0.627 ns, report 0.484 and 0.488 ns from a lesser path). It
+also checks the LEF's layers and the SDC files, and fails on models and tables of
+another database (``tests/cases/views_other_db`` and ``views_other_db_table``).
+On R9's views it passes at every corner: 730 port figures each, held against 880
+(slow), 879 (typical) and 861 (fast) port paths of R9's sign-off report, the
+closest 0.026 ns inside its limit (``s_axil_wdata[30]`` setup, slow).
 
 Pins
 ----

@@ -128,3 +128,24 @@ Other checks
   synchronizer.
 * ``python3 -m model.wfc_model --selftest``: the model against the review's directed
   cases; ``--selftest-bad`` shows it fails with a wrong rounding.
+
+Release run
+-----------
+
+Release 1.0 (commit c49732c) was judged by R9, ``make signoff`` from a clean
+checkout and an empty build folder (``runs/06_release_run.rst``). What ran on its
+final layout:
+
+* the sign-off command with ``--record`` (SIGNOFF PASS, 29 checks, including the
+  testbench, coverage and mutants, gate-level simulation, equivalence, timing in
+  both modes at three corners, DRC, LVS and IR drop), and with ``--release`` on
+  the same build (SIGNOFF PASS, 30 checks, the record included);
+* the project's own checks: clock insertion and skew in both modes at the slow
+  and fast corners, clock gating, scan shift through all eight chains on the final
+  netlist, TopMetal2, the three power runs and ``check_views``.
+
+What did not run on it: the unit benches, ``tests/xprop``, the isolation mutants
+and the views' negative cases run in CI (``make ci``), on the same RTL and
+scripts, not as part of the release run. Metal density was measured
+(``make metal_density``) but is not judged: the block carries no fill. The SRAMs
+are black boxes to LVS and abstract views to timing and power.

@@ -98,3 +98,12 @@ before the clock tree.
      - 0 (KLayout DRC); antenna clean
      - 1.240 (70,407 cells)
      - ``05_wire_model_and_incremental_eco.rst``
+   * - R9: release 1.0; ``make signoff`` of ``c49732c`` from a clean checkout and an empty build folder (views timed with the sign-off's Liberty, port tables); databases equal R7's through routing and R7b's after the ECO
+     - ``make signoff``, SIGNOFF PASS; ``--release`` PASS
+     - +0.480 (sign-off)
+     - 0 (sign-off)
+     - +0.079 (sign-off)
+     - 0
+     - 0 (KLayout DRC); antenna clean
+     - 1.240 (70,407 cells)
+     - ``06_release_run.rst``

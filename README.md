@@ -10,43 +10,42 @@ AXI4-Streams. Software loads the five table SRAMs and the registers over AXI4-Li
 
 ![Layout of wfc](doc/layout.png)
 
-**Status: signed off, release 1.0.** `make signoff` of `67f9aa9` (R7b) gives
-SIGNOFF PASS for `wfc`, and `signoff run signoff/wfc.toml --release` on the same
-build passes (30 checks, record included). The project's own checks pass on the
-same final layout (insertion and skew in both modes at both corners, clock gating,
-scan shift, TopMetal2, the three power runs), except one port figure of
-`check_views` that stands in `signoff/pending`. R7b's build was copied from R7, a
-clean `make signoff` of `309aaef`, through detailed routing, where the two
-commits' inputs are equal; a run of the release from an empty build folder has not
-been made. Release 1.0 is the flow and RTL of `67f9aa9`; the commits after it
-change only documents, `runs/`, `signoff/pending` and `doc/layout.png`, and the tag
-`v1.0` marks the commit that lands them.
+**Status: signed off, release 1.0.** `make signoff` of `c49732c` from an empty
+build folder (R9) gives SIGNOFF PASS for `wfc`, and `signoff run
+signoff/wfc.toml --release` on the same build passes (30 checks, record
+included). The project's own checks pass on the same final layout: insertion and
+skew in both modes at both corners, clock gating, scan shift, TopMetal2, the
+three power runs and `check_views`. `signoff/pending` is empty. R9's final
+database is R7b's bit for bit (SHA-256 `b10c13e9...`), and its GDS differs from
+R7b's only in the records' time stamps. Release 1.0 is the flow and RTL of
+`c49732c`; the commits after it change only documents, `runs/` and
+`doc/layout.png`, and the tag `v1.0` marks the commit that lands them.
 
 ## Targets and results
 
-Figures from the runs in `runs/index.rst`. R7 is `make signoff` from a clean checkout of `309aaef`; R7b is `make signoff` of `67f9aa9`, which adds buffers at slow SRAM inputs to the ECO stage, with its build copied from R7 through detailed routing. The records are `runs/05_wire_model_and_incremental_eco.rst` and the ones before it.
+Figures from the runs in `runs/index.rst`. R9 is `make signoff` of `c49732c`, the release, from a clean checkout and an empty build folder; its record is `runs/06_release_run.rst`, and the flow's earlier runs are in the records before it.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at 103 MHz, slow corner, 5% OCV | slack at least 0 | +0.480 ns (func), output setup +2.306 ns (sign-off) | R7b |
-| Hold at the fast corner | slack at least 0 | +0.079 ns in both modes, output hold +0.144 ns (sign-off) | R7b |
-| Slew, capacitance and fanout | within the Liberty limits | 19 of 19 items pass (sign-off) | R7b |
-| Clock insertion at every flop and SRAM clock pin | at most 2.7 ns | 2.670 ns slow, 1.237 ns fast, both modes (own check on the sign-off SPEF) | R7b |
-| Clock skew | at most 0.6 ns | 0.516 ns slow, 0.300 ns fast | R7b |
+| Setup at 103 MHz, slow corner, 5% OCV | slack at least 0 | +0.480 ns (func), output setup +2.306 ns (sign-off) | R9 |
+| Hold at the fast corner | slack at least 0 | +0.079 ns in both modes, output hold +0.144 ns (sign-off) | R9 |
+| Slew, capacitance and fanout | within the Liberty limits | 19 of 19 items pass (sign-off) | R9 |
+| Clock insertion at every flop and SRAM clock pin | at most 2.7 ns | 2.670 ns slow, 1.237 ns fast, both modes (own check on the sign-off SPEF) | R9 |
+| Clock skew | at most 0.6 ns | 0.516 ns slow, 0.300 ns fast | R9 |
 | Write latency, set to event buffer | at most 14 cycles | 12 cycles, measured at the ports | bench |
 | Throughput | one set per cycle | 1,000 sets per 1,000 offered | bench |
 | Operand isolation | multiplier inputs of disabled lanes and divider inputs between hits hold still | no change in any testbench run on RTL (92,520 disabled-lane cycles in `twolane`, 107,278 divider cycles in `workload`); both mutants caught by `tests/isolation_fails.sh` | bench, CI |
-| Outline | 1.6:1 at 53% starting utilization, die at most 5,021,951 um2 | core 2,806.56 x 1,753.92 um, 52.85%; die 2,826.72 x 1,776.60 um | R5, R7b |
-| Size | about 32,000 placed cells (estimate) | 51,256 synthesized, 70,407 placed and routed (no fill) | R7b |
-| Clock gating | at least 90% of flops gated | 99.40% of 9,025 flops, none behind more than two gates | R7b |
-| Idle standard-cell power | at most 15% of full load | 7.59% (2.63 of 34.65 mW), final netlist, sign-off SPEF | R7b |
-| Two-lane total power | at most 40% of full load | 36.82% (estimate: SRAMs from abstract views) | R7b |
-| Static IR drop | at most 3% per rail | 0.06% (0.72 mV) on VDD, 0.09% (1.04 mV) on VSS, each rail fed at the chip's 894 TopMetal2 crossings (sign-off) | R7b |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or GDS | R7b |
+| Outline | 1.6:1 at 53% starting utilization, die at most 5,021,951 um2 | core 2,806.56 x 1,753.92 um, 52.85%; die 2,826.72 x 1,776.60 um | R5, R9 |
+| Size | about 32,000 placed cells (estimate) | 51,256 synthesized, 70,407 placed and routed (no fill) | R9 |
+| Clock gating | at least 90% of flops gated | 99.40% of 9,025 flops, none behind more than two gates | R9 |
+| Idle standard-cell power | at most 15% of full load | 7.59% (2.63 of 34.65 mW), final netlist, sign-off SPEF | R9 |
+| Two-lane total power | at most 40% of full load | 36.82% (estimate: SRAMs from abstract views) | R9 |
+| Static IR drop | at most 3% per rail | 0.06% (0.72 mV) on VDD, 0.09% (1.04 mV) on VSS, each rail fed at the chip's 894 TopMetal2 crossings (sign-off) | R9 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or GDS | R9 |
 | Pins | ADC and event west, streams east, AXI4-Lite north | held by `flow/check_floorplan.py` in CI | CI |
-| Full scan | eight chains | 8 chains (173 on `aclk`, 1,264 or 1,265 on `clk`), shift simulation passes on the final netlist | R7b |
-| DRC and LVS | clean | KLayout DRC with the kit's decks: no marker (metal density not judged, no fill in the block); LVS passes (11 of 11) | R7b |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) | R7b |
+| Full scan | eight chains | 8 chains (173 on `aclk`, 1,264 or 1,265 on `clk`), shift simulation passes on the final netlist | R9 |
+| DRC and LVS | clean | KLayout DRC with the kit's decks: no marker (metal density not judged, no fill in the block); LVS passes (11 of 11) | R9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable); `--release` on the same build: 30 passed, record included | R9 |
 
 The RTL is frozen at R5: synthesized standard-cell area 0.877 mm2, macro area
 1.724 mm2, and the 53% outline at 1.6:1 gives a core of 2,806.56 x 1,753.92 um in a
@@ -56,19 +55,23 @@ final netlist at the typical corner, with the sign-off command's typical SPEF of
 the final layout; the SRAM figures rest on the kit's typical-only abstract views
 and are estimates. OpenSTA undercounts the SRAMs' access power, so the script also
 counts accesses from the simulation and judges the larger. The full report is
-`build/wfc/reports/power.rst`; an excerpt is in `runs/05_wire_model_and_incremental_eco.rst`.
+`build/wfc/reports/power.rst`; an excerpt is in `runs/06_release_run.rst`.
 
 ## Hand-off views
 
 `make views` builds them from the final database into `build/wfc/views/`, and
-`check_views` compares them with the sign-off report of the same database.
+`check_views` compares them with the sign-off report of the same database: each
+model's port figures against the port table within 0.05 ns plus the path's 5%
+derate, and the table against every port path in the sign-off report within
+0.05 ns.
 
 | View | Files |
 |---|---|
 | Layout | `wfc.gds` |
 | Abstract | `wfc.lef` (supplies on TopMetal1, nothing on TopMetal2) |
 | Netlist | `wfc.v` |
-| Timing models | `wfc_slow.lib`, `wfc_typ.lib`, `wfc_fast.lib`, each written in a session of its own |
+| Timing models | `wfc_slow.lib`, `wfc_typ.lib`, `wfc_fast.lib`, each written in a session of its own with the standard-cell Liberty that the sign-off command reads (revision 0.1.3) |
+| Port tables | `wfc_slow_ports.tsv`, `wfc_typ_ports.tsv`, `wfc_fast_ports.tsv`: each port's worst setup and hold slack as sign-off times it, which `check_views` holds the models to |
 | Parasitics | `wfc_slow.spef`, `wfc_typ.spef`, `wfc_fast.spef`, the sign-off command's extraction |
 | Constraints | `wfc_func.sdc`, `wfc_shift.sdc` |
 
@@ -86,8 +89,8 @@ lock,design,bench,coverage,mutants`, the testbench's negative check, the operand
 isolation checks with their two mutants (`tests/isolation_fails.sh`), the
 four-state simulation, the flow through placement, `signoff run --early` on the
 placed database, the floorplan, constraint and supply checks with their negative
-cases, and the views check's negative cases (15 minutes on this machine for
-`309aaef`).
+cases, and the views check's negative cases (16 minutes on this machine for
+`c49732c`).
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`
 (rounds of repair on the sign-off command's SPEF, rerouting only the touched
@@ -96,8 +99,8 @@ nets), `final` and `gds`. Then `views` (hand-off views), `check_clock_tree`,
 `area_report`, `correlation`, `metal_density` and `wire_rc` (refits the wire model
 to a routed build). `make signoff` builds everything from a clean checkout to GDS
 and runs the sign-off command with `--record` beside the views and the project's
-own checks (R7: 107 minutes to GDS on 8 threads, about 110 minutes more for the
-sign-off command, most of it the DRC deck). `build/` may be a link to a cache
+own checks (R9: 122 minutes to GDS on 8 threads, with CI beside it for the first
+16, and 91 minutes more for the sign-off command, most of it the DRC deck). `build/` may be a link to a cache
 folder.
 
 Tools: the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed
