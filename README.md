@@ -57,6 +57,16 @@ and are estimates. OpenSTA undercounts the SRAMs' access power, so the script al
 counts accesses from the simulation and judges the larger. The full report is
 `build/wfc/reports/power.rst`; an excerpt is in `runs/06_release_run.rst`.
 
+Open, with no target missed: the slow-corner clock insertion has 0.03 ns of
+margin (2.670 ns against 2.7); the clock balancing pads sit above the level-1
+gates, so they run while the gates are closed (2.40 mW of the 2.63 mW idle power
+is clock network); the 9,477 tie cells at the reset pins of reset-less flops
+(0.069 mm2) are not shared; the flow's own steps read the kit's standard-cell
+Liberty (revision 0.1.4) while the sign-off command and the timing views read
+revision 0.1.3; and the locked cells limit (64,000) is twice the
+specification's estimate of about 32,000 placed cells, which the block exceeds
+(70,407).
+
 ## Hand-off views
 
 `make views` builds them from the final database into `build/wfc/views/`, and
