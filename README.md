@@ -63,9 +63,10 @@ gates, so they run while the gates are closed (2.40 mW of the 2.63 mW idle power
 is clock network); the 9,477 tie cells at the reset pins of reset-less flops
 (0.069 mm2) are not shared; the flow's own steps read the kit's standard-cell
 Liberty (revision 0.1.4) while the sign-off command and the timing views read
-revision 0.1.3; and the locked cells limit (64,000) is twice the
+revision 0.1.3; and the locked cells plan (64,000, which the sign-off's size
+check reads against 49,400 logic cells, buffers and ties aside) is twice the
 specification's estimate of about 32,000 placed cells, which the block exceeds
-(70,407).
+(70,407 placed, 51,256 synthesized).
 
 ## Hand-off views
 
