@@ -87,6 +87,37 @@ foreach entry $slow_inputs {
 }
 puts "eco: $sram_inputs SRAM inputs over $::env(ECO_MACRO_IN_SLEW) ns buffered"
 
+# DRIVERS OVER THEIR CAPACITANCE LIMIT
+# repair_design times the nets here on wire-load models (EST-0027), so it does
+# not see the routed load that the SPEF gives: one run kept a scan flop's
+# output at 303 fF against its 300 fF limit through both rounds. Each standard
+# cell's output that the sign-off parasitics put over its limit, clock nets
+# aside, gets a buffer at its pin that drives the whole net.
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set text [utl::teeStringEnd]
+set cap_buffers 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        puts "eco: $name over its capacitance limit, left (clock or unconnected)"
+        continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer cap_$::env(ECO_ROUND)_$cap_buffers
+    insert_buffer -buffer_cell $::env(ECO_MACRO_OUT_BUFFER) -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    incr cap_buffers
+}
+puts "eco: $cap_buffers outputs over their capacitance limit buffered"
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -max_utilization 90
 set_case_analysis 0 [get_ports scan_en]

@@ -10,8 +10,27 @@ file mkdir $target
 # optimizes against the library that signs the block off.
 file copy -force $reference/lef/sg13g2_tech.lef $target/sg13g2_tech.lef
 file copy -force $reference/lef/sg13g2_stdcell.lef $target/sg13g2_stdcell.lef
+# The copies differ from the platform's in one attribute: the antenna diode's
+# input gets a fanout_load of 0. The library's default_fanout_load of 1 made the
+# flow's timer count diodes as loads against the fanout limit of 8, where the
+# sign-off counts them as capacitance only, and the ECO's repair_design then
+# split routed nets with sg13g2_buf_1 fanout buffers that it timed on wire-load
+# models: in one run such a buffer drove 1.4 mm of SRAM data net at 2.99 ns slew.
 foreach corner {slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C} {
-    file copy -force $reference/lib/sg13g2_stdcell_$corner.lib $target/
+    set channel [open $reference/lib/sg13g2_stdcell_$corner.lib]
+    set text [read $channel]
+    close $channel
+    set cell [string first "cell (sg13g2_antennanp)" $text]
+    set pin [string first "pin (A) \{" $text $cell]
+    set next [string first "cell (" $text [expr {$cell + 1}]]
+    if {$cell < 0 || $pin < 0 || ($next >= 0 && $next < $pin)} {
+        error "no input pin of sg13g2_antennanp in sg13g2_stdcell_$corner.lib"
+    }
+    set at [expr {$pin + [string length "pin (A) \{"]}]
+    set text "[string range $text 0 [expr {$at - 1}]]\n      fanout_load : 0;[string range $text $at end]"
+    set channel [open $target/sg13g2_stdcell_$corner.lib w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
 # Macros
