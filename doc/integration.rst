@@ -24,38 +24,40 @@ are in ``build/wfc/views/``, and the sign-off report is
 tables below, so that a later run replaces it there. Limits that come from the
 specification carry no run.
 
-Release 1.1, when it is released, keeps this outline, LEF and these pins, port
-budgets and constraints, and changes the clock tree inside. Its candidate R11
-(``make signoff`` of commit d1889c1 from a clean checkout and an empty build
-folder, not released because its setup slack of +0.198 ns falls short of the
-+0.3 ns a release keeps) gives the figures that a chip should expect to rebalance
-to. Its LEF equals release 1.0's byte for byte.
+Release 1.1 keeps this outline, LEF and these pins, port budgets and
+constraints, and changes the clock tree inside; its LEF equals release 1.0's
+byte for byte. R13, its release run, is ``make signoff`` of commit 4411513 from
+a clean checkout and an empty build folder; it gives the figures that a chip
+rebalances to. Where a figure below names R7, R7b or R9 and the table here gives
+another, the table holds for 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R11)
+   * - Figure (R13, release 1.1)
      - Slow
      - Fast
    * - Latest clock sink, ``core_clk`` / ``axil_clk``
-     - 2.507 / 2.284 ns
-     - 1.143 / 0.961 ns
+     - 2.482 / 2.280 ns
+     - 1.161 / 0.961 ns
    * - Earliest clock sink, ``core_clk`` / ``axil_clk``
-     - 1.938 / 1.971 ns
-     - 0.851 / 0.825 ns
+     - 1.900 / 1.948 ns
+     - 0.840 / 0.820 ns
    * - Skew across both trees
-     - 0.568 ns
-     - 0.318 ns
+     - 0.581 ns
+     - 0.340 ns
    * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
-     - 2.187 / 2.064 ns
-     - 0.990 / 0.872 ns
+     - 2.187 / 2.045 ns
+     - 1.000 / 0.867 ns
 
-Power at the typical corner in R11, with the sign-off command's typical SPEF:
-full load 47.318 mW (standard cells 34.626 mW, of it clock 10.486 mW), idle
-2.151 mW (clock 1.914 mW), two lanes 17.201 mW; with the SRAM accesses counted
-62.349, 2.151 and 22.637 mW. The shift mode reads the same clock figures on
-``scan_clk``. Sources: R11's clock tree check on the views' SPEF in functional
-mode, its sign-off ``clocks`` check for the means, and its ``make power_runs``.
+Power at the typical corner in R13, with the sign-off command's typical SPEF:
+full load 47.068 mW (standard cells 34.375 mW, of it clock network 10.450 mW),
+idle 2.130 mW (standard cells 2.124 mW, clock network 1.893 mW), two lanes
+17.063 mW; with the SRAM accesses counted 62.098, 2.130 and 22.499 mW. The shift
+mode reads the same clock figures on ``scan_clk``. Sources: R13's clock tree
+check on the views' SPEF in both modes, its sign-off ``clocks`` check for the
+means, and its ``make power_runs``. Release 1.0's figures (R9: latest sink
+2.670 / 1.237 ns, skew 0.516 / 0.300 ns) are in ``runs/06_release_run.rst``.
 
 Views
 -----
@@ -115,7 +117,10 @@ also checks the LEF's layers and the SDC files, and fails on models and tables o
 another database (``tests/cases/views_other_db`` and ``views_other_db_table``).
 On R9's views it passes at every corner: 730 port figures each, held against 880
 (slow), 879 (typical) and 861 (fast) port paths of R9's sign-off report, the
-closest 0.026 ns inside its limit (``s_axil_wdata[30]`` setup, slow).
+closest 0.026 ns inside its limit (``s_axil_wdata[30]`` setup, slow). On R13's
+views (release 1.1) it passes at every corner: 730 port figures each, held
+against 878, 865 and 839 port paths, the closest 0.025 ns inside its limit
+(``m_axis_wave_tdata[52]`` output setup, slow).
 
 Pins
 ----

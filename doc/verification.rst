@@ -103,8 +103,9 @@ bench catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in co
 logic. One of the 29 (an inverted ``axil_clear_n``) is caught because the ``twolane``
 run hangs. The command set one mutant of each draw aside by its rule, without proof (a change
 only to an SRAM's idle pins, unused reads or word order, or to scan mode), and drew
-another in its place (mutants 9 and 106). R11, the release run of the 1.1 flow on
-the same RTL and testbench, drew the same mutants with the same outcome. Four
+another in its place (mutants 9 and 106). R11 and R13 (release 1.1), the release
+runs of the 1.1 flow on the same RTL and testbench, drew the same mutants with the
+same outcome. Four
 mutants survive. Each was run beside the original
 design with every output port compared in every cycle, and none changes an output
 that the interface defines:
@@ -150,13 +151,15 @@ final layout:
   and fast corners, clock gating, scan shift through all eight chains on the final
   netlist, TopMetal2, the three power runs and ``check_views``.
 
-R11, ``make signoff`` of the 1.1 flow (commit d1889c1) from a clean checkout and an
-empty build folder, ran the same sign-off command with ``--record`` and the same
-own checks, with ``check_ties``, the clock segments and the hold correlation
-added; it is not a release (``runs/07_release_1_1.rst``), and ``--release`` was
-not run on it.
+Release 1.1 (commit 4411513) was judged by R13, ``make signoff`` from a clean
+checkout and an empty build folder (``runs/08_release_1_1_run.rst``). It ran the
+same sign-off command with ``--record``, and with ``--release`` on the same
+build, and the same own checks with ``check_ties`` (on the placed and the final
+database), the clock segments, the area and hold-buffer reports and the hold
+correlation added. R11 and R12, earlier runs of the 1.1 flow, are not releases
+(``runs/07_release_1_1.rst``, ``runs/08_release_1_1_run.rst``).
 
-What did not run on R9: the unit benches, ``tests/xprop``, the isolation mutants
+What did not run on R9 or R13: the unit benches, ``tests/xprop``, the isolation mutants
 and the views' negative cases run in CI (``make ci``), on the same RTL and
 scripts, not as part of the release run. Metal density was measured
 (``make metal_density``) but is not judged: the block carries no fill. The SRAMs

@@ -125,3 +125,21 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.171 (61,834 cells)
      - ``07_release_1_1.rst``
+   * - R12: release 1.1 candidate; ``make signoff`` of ``1cd295a`` (R11's flow with scan chains ordered by clock gate and an ECO setup margin of 0.35 ns); stopped after the sign-off's electrical check failed on two ECO buffers
+     - ``make signoff``, sign-off electrical FAIL (9 of 19)
+     - +0.415 (sign-off)
+     - 0 (sign-off)
+     - +0.049 (sign-off)
+     - 0
+     - not run
+     - not measured
+     - ``08_release_1_1_run.rst``
+   * - R13: release 1.1; ``make signoff`` of ``4411513`` from a clean checkout and an empty build folder (R12's flow with no fanout load on antenna diodes and the ECO's capacitance buffers)
+     - ``make signoff``, SIGNOFF PASS; ```--release``` PASS
+     - +0.415 (sign-off)
+     - 0 (sign-off)
+     - +0.054 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.160 (61,192 cells)
+     - ``08_release_1_1_run.rst``
