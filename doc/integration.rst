@@ -50,6 +50,11 @@ another, the table holds for 1.1.
      - 2.187 / 2.045 ns
      - 1.000 / 0.867 ns
 
+At the typical corner the sign-off's ``clocks`` check gives mean arrivals at the
+port registers of 1.433 ns (``core_clk``) and 1.285 ns (``axil_clk``) in R13; the
+project's clock tree check measures the latest and earliest sinks at the slow and
+fast corners only, so the table has no typical column.
+
 Power at the typical corner in R13, with the sign-off command's typical SPEF:
 full load 47.068 mW (standard cells 34.375 mW, of it clock network 10.450 mW),
 idle 2.130 mW (standard cells 2.124 mW, clock network 1.893 mW), two lanes
