@@ -133,6 +133,12 @@ include signoff/checks.mk
 include flow/reports.mk
 include flow/density.mk
 
+# The ECO's own targets run its sub-makes with another build folder, which
+# must not see them again.
+ifeq ($(BUILD),build/$(DESIGN))
+include eco/counter_clear/eco.mk
+endif
+
 # CI
 .PHONY: ci
 ci:

@@ -96,3 +96,47 @@ test or run that covers it. Testbench runs are named by their ``+test`` argument
      - high
      - Set 0 is the first set with ``adc_valid`` high in or after the ``evt_start`` cycle. The address holds the stop cell until that set is taken and advances only on taken sets.
      - ``cases`` (``evt_start`` with ``adc_valid`` low, and gaps)
+
+ECO 1 (release 1.2)
+-------------------
+
+The change that lets software clear ``IGNORED_STARTS`` and ``HIT_DROPS`` by a write
+was reviewed in the same way before its RTL patch was written, from the
+requirements, the plan's ECO section, the interface specification and the RTL of
+the units it touches. Rows E1 to E5 are its findings. The benches named are those
+of the patched copy (``eco/counter_clear``), and ``counters`` is its new bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear register on ``transfer_clk``, set like ``interval_error_clear``, rises with ``bvalid``. The next ``aclk`` cycle has no transfer, ``transfer_clk`` stops and the clear stays high until the next access, so three ignored starts after a clear read 0.
+     - medium
+     - Each clear is decoded from ``execute`` and the request registers, which hold for exactly one ``aclk`` period. No register holds it.
+     - ``counters`` (a clear, then 100 and 102 ignored starts and a full event of drops with no AXI access, then both read); the front end's unit testbench (clear high for exactly one ``aclk`` period, and a registered clear fails it)
+   * - E2
+     - The core sees a clear on two ``clk`` edges. A set at e1 wins, and the held clear erases it at e2, while the interface says the interval error stays set; release 1.1 already loses that set. A counter that keeps its saturation guard in the clear branch reads 1 after a start at e2 from any value but 0 from ``0xFFFF``.
+     - medium
+     - The counters clear on e1 and e2 with no guard in the clear branch, and the interface states the outcome for a start on each edge. A new ``clk`` register, ``interval_clear_seen``, lets the interval error clear on the first edge only, so a set on either edge stays.
+     - ``counters`` (an ignored start on the edge before A0, on A0, e1, e2 and the edge after, from 0, ``0x1234`` and ``0xFFFF``); the sequencer's unit testbench (a start and an interval error on each edge around both clears, from 0, ``0x8421`` and ``0xFFFF``)
+   * - E3
+     - A drop is decided inside the hit path and counted one edge after it is registered. The interface gives no cycle for a crossing, so a testbench written from it can't place a drop on e1 or e2.
+     - medium
+     - The plan fixes the outcome for a drop counted on each edge. The interface states only what the ports show: a clear with no hit activity reads 0, and a clear during drops reads at most the drops after the write.
+     - The hit path's unit testbench (drops counted on the edge before e1, on e1, e2 and the edge after, in all combinations, from 0, ``0x8421`` and ``0xFFFF``); ``counters`` (a clear with hit ``tready`` low and eight lanes crossing, and a clear with no hit activity)
+   * - E4
+     - A ``HIT_DROPS`` clear register placed by the hit path at the east edge joins an ``aclk`` leaf under the north pins through about 2 mm of wire. Its sink lands 0.2 to 0.3 ns late and skew reaches 0.60 to 0.69 ns against the 0.6 ns cap.
+     - medium
+     - No clear register. The one new register (``interval_clear_seen``, on ``clk``) is placed beside the interval error's own sink on that sink's clock leaf, and only its output travels.
+     - ``make check_clock_tree`` on the ECO's final layout (each tree and both together, both modes, slow and fast); the ``frozen`` check's ``clock_tree`` item, with the new register as its one exception
+   * - E5
+     - Synthesis remaps each changed unit whole (the hit path alone is 4,431 cells), so a diff against 1.1's netlist lists thousands of cells that the ``placement`` keep can't pass, and a bound from the change in synthesized cell count measures the remap more than the patch.
+     - low
+     - The edit is listed by hand in the ECO note, and the bounds on added, removed and moved cells and on rerouted nets come from that list with a stated allowance for buffers. The resynthesized netlist is only the equivalence reference.
+     - ``signoff run signoff/wfc_eco1.toml``: ``frozen`` and ``equiv``, with the figures checked against the list in the ECO note

@@ -279,7 +279,9 @@ The front end serves one transfer at a time. It raises ``awready`` and ``wready`
 together for one cycle once both ``awvalid`` and ``wvalid`` are high, and
 ``arready`` for one cycle when ``arvalid`` is high. When a write and a read are both
 waiting in the same cycle the write is taken first, so a read of the same address
-returns the written data. No new transfer is taken while a response waits for its
+returns the written data. From release 1.2 the two counter registers are the
+exception: a read of ``EVENT_INFO`` or ``HIT_DROPS`` taken after a write to it returns
+the counter, not the written data. No new transfer is taken while a response waits for its
 handshake. Responses hold while ``bvalid`` or ``rvalid`` is high.
 
 Address map
@@ -353,22 +355,72 @@ Registers
      - bit 0 busy, bit 1 acquiring (both read-only), bit 8 interval error (sticky, write 1 to clear)
    * - ``0x1C``
      - ``EVENT_INFO``
-     - RO
+     - RO, W clears (1.2)
      - ``0x00000000``
      - bits 6:0 number of the last accepted event, bits 31:16 ``IGNORED_STARTS``
    * - ``0x20``
      - ``HIT_DROPS``
-     - RO
+     - RO, W clears (1.2)
      - ``0x00000000``
      - bits 15:0 dropped crossings
 
 Unused register bits read as zero and ignore writes. Register writes apply the byte
-lanes that ``wstrb`` selects. A write to ``ID``, ``EVENT_INFO`` or ``HIT_DROPS``
-answers SLVERR and changes nothing. A write to ``CFD`` whose resulting delay lies
-outside 1 to ``CFD_MAX_DELAY`` answers SLVERR and changes nothing. The counters
-``IGNORED_STARTS`` and ``HIT_DROPS`` saturate at ``0xFFFF`` and clear only at
-``rst_n``. When the core sets the interval error in the same cycle in which a write
-clears it, the bit stays set. ``EVENT_INFO`` reads zero until the first event.
+lanes that ``wstrb`` selects. A write to ``ID`` answers SLVERR and changes nothing.
+A write to ``CFD`` whose resulting delay lies outside 1 to ``CFD_MAX_DELAY`` answers
+SLVERR and changes nothing. While the core is in reset every register write answers
+SLVERR and changes nothing. The counters ``IGNORED_STARTS`` and ``HIT_DROPS``
+saturate at ``0xFFFF``. When the core sets the interval error in the same cycle in
+which a write clears it, the bit stays set. ``EVENT_INFO`` reads zero until the
+first event.
+
+In release 1.1 the counters clear only at ``rst_n``, and a write to ``EVENT_INFO`` or
+``HIT_DROPS`` answers SLVERR and changes nothing. Release 1.2 lets software clear them
+between acquisition runs, as described next.
+
+Counter clears (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``EVENT_INFO`` whose ``wstrb`` selects byte 2 or 3 clears
+``IGNORED_STARTS`` and answers OKAY. The event number in bits 6:0 is not changed. A
+write to ``HIT_DROPS`` whose ``wstrb`` selects byte 0 or 1 clears the drop count and
+answers OKAY. The written data is ignored. A write to either register that selects
+no byte of its counter answers OKAY and changes nothing.
+
+The clear is taken in the core on two ``clk`` edges. Let A0 be the ``aclk`` edge at
+which the write's address and data are taken and A1 the next ``aclk`` edge, at which
+``bvalid`` rises. The core sees the clear on e1, the ``clk`` edge one ``clk`` period
+after A0, and on e2, which is A1. The clear wins on both edges whatever the
+counter's value, so the counter holds 0 after e2, also from ``0xFFFF``.
+
+An ignored start is an ``evt_start`` that is high at a ``clk`` edge while the block
+is busy. Its outcome depends only on the edge at which it is sampled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``evt_start`` sampled at
+     - ``IGNORED_STARTS`` after the clear
+   * - A0 or earlier
+     - cleared
+   * - e1
+     - not counted
+   * - e2
+     - not counted
+   * - one ``clk`` period after e2, or later
+     - counted
+
+A drop has no edge that the ports show. At the ports, a ``HIT_DROPS`` clear with no
+hit activity reads 0 afterwards, and a clear during drops reads at most the number
+of crossings dropped after the write was taken. The drop count keeps saturating at
+``0xFFFF``.
+
+The interval error's clear (``STATUS`` bit 8) is held in the front end for the
+``aclk`` period after the write's response is presented. From release 1.2 it acts on
+the first ``clk`` edge of that period only. With B1 the ``aclk`` edge at which
+``bvalid`` of the clearing write rises, an interval error set at B1 or earlier is
+cleared, and one set one ``clk`` period after B1 or later stays set. Release 1.1
+also cleared the bit on the next ``aclk`` edge, so an error set one ``clk`` period
+after B1 was lost.
 
 Table access
 ~~~~~~~~~~~~

@@ -126,6 +126,34 @@ divider, only while the hit FIFO has a free entry for every crossing in flight. 
 divider is a 12-stage restoring divider, one quotient bit per stage and one issue
 per cycle, and writes the record into the 16-entry hit FIFO.
 
+Counter clears (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 a write clears ``IGNORED_STARTS`` and ``HIT_DROPS`` (see the
+interface specification for the register rules). The front end decodes each clear
+from ``execute`` and the request registers, so it is high for exactly one ``aclk``
+period and the core sees it on two ``clk`` edges, e1 (mid-period) and e2 (the ``aclk``
+edge that ends it). No register holds the clear, because a register on
+``transfer_clk`` would stay high until the next transfer.
+
+* The clear wins on e1 and on e2 and loads 0, whatever the counter held. There is no
+  saturation guard in the clear branch.
+* ``u_gate_event`` is enabled by ``evt_start | (busy | ignored_starts_clear)``, so the
+  clear opens it on exactly e1 and e2 and joins behind ``evt_start``. ``u_hit_gate``
+  is enabled by its activity term or ``hit_drops_clear``. With the unit idle the
+  other registers behind these gates keep their values on those edges.
+* A drop is registered in ``drop_flags`` on one edge and added to ``HIT_DROPS`` on
+  the next. A drop added on e1 or e2 is lost, one added on the edge after e2 or
+  later is kept, and one added at or before the edge before e1 is cleared. The hit
+  path's unit testbench places a drop on each of these edges.
+* The interval error's clear comes from ``interval_error_clear``, a ``transfer_clk``
+  register that is high for the ``aclk`` period after the response. A new ``clk``
+  register, ``interval_clear_seen``, holds the clear from the previous edge, and the
+  sticky bit clears only when the clear is high and ``interval_clear_seen`` is low.
+  So it clears on the first edge of the two, and a set on either edge stays. Two
+  clears are at least three ``aclk`` periods apart, so the register is always low
+  again before the next.
+
 Event buffer and drain
 ~~~~~~~~~~~~~~~~~~~~~~
 

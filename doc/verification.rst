@@ -132,7 +132,11 @@ Other checks
   core reset it fails, as it must.
 * ``tests/unit``: unit benches of the lane and time base, the hit path, the event
   buffer, the table port and sequencer, the AXI4-Lite front end and the reset
-  synchronizer.
+  synchronizer. CI does not run them for release 1.1, and two of their run
+  scripts (``wfc_core_tb.sh`` and ``wfc_table_port_tb.sh``) read only the last log
+  lines for the pass line, which the simulator's own finish lines follow, so they
+  exit 1 even when the bench passes. The patched copy of release 1.2 has both
+  scripts corrected, and CI runs its unit benches (see below).
 * ``python3 -m model.wfc_model --selftest``: the model against the review's directed
   cases; ``--selftest-bad`` shows it fails with a wrong rounding.
 
@@ -159,8 +163,89 @@ database), the clock segments, the area and hold-buffer reports and the hold
 correlation added. R11 and R12, earlier runs of the 1.1 flow, are not releases
 (``runs/07_release_1_1.rst``, ``runs/08_release_1_1_run.rst``).
 
-What did not run on R9 or R13: the unit benches, ``tests/xprop``, the isolation mutants
-and the views' negative cases run in CI (``make ci``), on the same RTL and
-scripts, not as part of the release run. Metal density was measured
+What did not run on R9 or R13: ``tests/xprop``, the isolation mutants and the
+views' negative cases run in CI (``make ci``), on the same RTL and scripts, not as
+part of the release run. The unit benches ran in neither.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2's RTL and tests are a patched copy of 1.1's (``eco/counter_clear``,
+applied by ``make eco1_src`` under ``build/wfc_eco1/src``). ``tb/wfc_tb.sv`` and the
+eight case folders in the project are not edited. The test patch changes only
+the two expectations that the new behaviour changes, both in
+``test_axi_registers``: a write of ``0xFFFFFFFF`` with all strobes to ``EVENT_INFO``
+and to ``HIT_DROPS`` now answers OKAY instead of SLVERR (the reads after them still
+expect 0). It adds the ``counters`` run and its case (made by the patched
+``gen_cases.py``), so the bench has nine runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``counters`` check
+     - What it covers
+   * - Clear in mid-traffic
+     - Each counter cleared during acquisition, with waveforms and hits still checked; a start during the drain then counts 1
+   * - E2 at the ports
+     - One ignored start on the edge before A0, on A0, e1, e2 or the edge after e2, from 0, ``0x1234`` and ``0xFFFF``; 0 up to e2 and 1 after it
+   * - E1
+     - A clear, then 100 ignored starts over 200 cycles with no AXI access, read 100; and twice with the block idle, a clear of both, an eight-lane event with hit ``tready`` low and 102 starts, then both read
+   * - E3 at the ports
+     - A ``HIT_DROPS`` clear with no hit activity reads 0; one during drops reads at most the drops after the write
+   * - Byte selection
+     - Writes that select no counter byte answer OKAY and change nothing; a write to ``ID`` answers SLVERR; each clear leaves the other counter alone
+   * - Read after write
+     - A write and a read of each counter waiting together: the read returns the counter
+   * - Resets
+     - An AXI reset and a core reset at every offset into a clear (both outcomes must occur), and a clear in the first cycle after each reset ends
+   * - Back-to-back clears
+     - A start after the first clear is cleared by the second
+
+The unit benches of the patched copy cover what the ports can't place
+(``tests/unit/eco_counter_clear.sh`` runs all five):
+
+* hit path: a drop counted on the edge before e1, on e1, on e2 and on the edge
+  after, in all 16 combinations, from 0, ``0x8421`` and ``0xFFFF``, with the count
+  checked after every edge against a model, 6,000 cycles of random traffic with
+  random clears, every record leaving once, and an idle clear that opens
+  ``u_hit_gate`` for exactly two edges and changes nothing else;
+* sequencer: the same sweep for ignored starts, an idle clear that opens
+  ``u_gate_event`` for exactly two edges, and an interval error set on the edge
+  before f1, on f1, on f2 and after, from clear and from set, with back-to-back
+  clears;
+* AXI front end: all 16 strobe values on both counter registers, each clear high
+  for exactly one ``aclk`` period and only when a counter byte is selected, no
+  clear for ``ID``, other registers, holes, reads or while ``core_clear_n`` is low;
+* table port and sequencer, and the core: the new ports connected and the first-edge
+  sticky clear in the cycle model (one expectation changes there: an interval
+  error set on the first edge of a clear now stays set).
+
+Every new check fails on release 1.1's RTL (the unit benches with the new ports
+left out of copies of them), except the ``ID`` write and "an AXI reset alone keeps
+the counters", whose rules did not change. Sixteen hand-made faulty copies of the
+new logic, among them a clear held in a ``transfer_clk`` register (E1), a
+saturation guard kept in the clear branch and a sticky bit cleared on both edges
+(E2), each fail a unit bench. These copies were built once and are not part of
+the project.
+
+On the patched copy, ``signoff run signoff/wfc_eco1.toml --only
+lock,design,bench,coverage,mutants`` passes: 13 of 13 bench items, line and branch
+coverage 100%, and 29 of 30 drawn mutants and 17 of 20 in control logic caught.
+The draw put one mutant in the new logic (``request_strobe[2]`` stuck at 0 in
+``ignored_starts_clear``), which ``counters`` catches. The four survivors are
+those of release 1.1 in the table above.
+
+Weaknesses that the work found and left:
+
+* A counter write that answers SLVERR because the core reset starts during it can
+  still clear the counter on e1, since ``core_clear_n`` falls at e1. The reset
+  clears the counter two edges later anyway, so no port shows it, and the unit
+  bench accepts it.
+* The per-edge cases run on ``clk`` alone in the hit path and sequencer benches;
+  the ``aclk`` to ``clk`` alignment of the two edges is checked in the front end's
+  bench and at the top.
+* ``counters`` leaves out a start on the edge before A0 from ``0xFFFF`` (each
+  saturation costs about 65,000 cycles), and both resets together during a clear.
+ Metal density was measured
 (``make metal_density``) but is not judged: the block carries no fill. The SRAMs
 are black boxes to LVS and abstract views to timing and power.

@@ -1,0 +1,153 @@
+ECO 1: statistics counters cleared by write
+============================================
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on 1.1's
+routed database so that the outline, pins, port budgets and clock tree stay as
+they are. Software can now clear ``IGNORED_STARTS`` (``EVENT_INFO`` bits 31:16) and
+``HIT_DROPS`` by a write after each acquisition run, and the ``STATUS`` interval
+error keeps a set that lands on either edge of its clear. The register rules are
+in the interface specification, the per-edge outcomes in the plan, and the review
+findings E1 to E5 in the design review.
+
+In ``main`` the RTL, flow and sign-off scripts, constraints, testbench and case
+data stay those of 1.1, and ``make`` still rebuilds 1.1's database.
+``eco/counter_clear`` holds everything that 1.2 adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The RTL change in ``wfc_axil``, ``wfc_sequencer``, ``wfc_hit_path``, ``wfc_core`` and ``wfc``
+   * - ``test.patch``
+     - The testbench's new ``counters`` run and changed expectations, the case generator's ``counters`` case, and the unit testbenches with their runner ``tests/unit/eco_counter_clear.sh``
+   * - ``apply.sh``
+     - Makes the patched copy under ``build/wfc_eco1/src``
+   * - ``eco.tcl``
+     - The edit on 1.1's ``6_final.odb``, its placement, repair and routing
+   * - ``eco.mk``
+     - The make targets (``eco1_src``, ``eco1_synth``, ``eco1``, ``eco1_gds``, ``eco1_views``)
+
+``signoff/wfc_eco1.toml`` signs the ECO off. It includes the locked
+``signoff/wfc.limits.toml``, so its limits are those of ``wfc``, and reads the patched
+copy's RTL and testbench.
+
+RTL change
+----------
+
+* ``wfc_axil`` decodes ``ignored_starts_clear`` and ``hit_drops_clear`` from
+  ``register_write``, the request word and the strobes. Both are combinational on
+  ``execute`` and the request registers, so each is high for exactly one ``aclk``
+  period. ``write_allowed`` now includes ``EVENT_INFO`` and ``HIT_DROPS``, so such
+  a write answers OKAY.
+* ``wfc_sequencer`` loads 0 into ``ignored_starts`` while the clear is high, ahead
+  of the saturating increment, and ``u_gate_event`` is enabled by
+  ``evt_start | (busy | ignored_starts_clear)``.
+* ``wfc_sequencer`` gains ``interval_clear_seen``, a ``clk`` register of
+  ``interval_error_clear``, and the sticky bit clears only on
+  ``interval_error_clear & ~interval_clear_seen``.
+* ``wfc_hit_path`` loads 0 into ``hit_drops`` while the clear is high, and
+  ``u_hit_gate`` is enabled by its activity term or ``hit_drops_clear``.
+
+The patched RTL is synthesized with 1.1's settings (``make eco1_synth``). That
+netlist serves only as the equivalence reference, because synthesis maps each
+changed unit anew: it has 51,430 cells against 1.1's 51,256.
+
+The edit
+--------
+
+The edit was listed by hand from the RTL diff. Cells of 1.1 are found by name or
+by the net they drive (for example the flop that drives
+``status_ignored_starts[3]``), and the script stops if a cell it reconnects is not
+of the expected kind. Request bits are the request registers' outputs
+(``tbl_addr[15:2]`` is ``request_word``, ``tbl_wstrb`` is ``request_strobe`` and
+``tbl_write`` is ``request_write``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - New cells
+     - Reconnected pins
+   * - Word decode: ``request_word[13:4]`` zero, word 7, word 8
+     - 2 ``nor4``, ``nor2``, 2 ``and3``, ``and4``, ``nor2b``, ``nor3`` (8)
+     - none
+   * - Clear decode: ``execute & request_write & core_clear_n``, strobe ORs, the two clears
+     - 3 ``and3``, 2 ``or2`` (5)
+     - none
+   * - Response: OKAY for a counter write the core can take
+     - ``or2``, ``and2``, ``nor2b`` (3)
+     - D of the ``s_axil_bresp[1]`` flop
+   * - Event gate: ``busy | ignored_starts_clear`` on the busy input of the enable's ``or2``
+     - ``or2`` (1)
+     - B of that ``or2``, so the path from ``evt_start`` keeps its one gate
+   * - ``IGNORED_STARTS``: ``D & ~clear`` at each bit
+     - 16 ``nor2b``
+     - D of the 16 counter flops
+   * - Hit gate: activity or ``hit_drops_clear``
+     - ``or2`` (1)
+     - GATE of ``u_hit_gate``
+   * - ``HIT_DROPS``: ``D & ~clear`` at each bit
+     - 16 ``nor2b``
+     - D of the 16 counter flops
+   * - ``interval_clear_seen``: scan flop on the sticky bit's clock leaf, after the sticky bit in its chain
+     - ``sdfrbpq_1`` (1)
+     - SCD of the flop that followed the sticky bit in the chain
+   * - Sticky clear: ``~clear | interval_clear_seen`` in place of ``~clear``
+     - ``or2`` (1)
+     - A2 of the sticky bit's ``a21o``
+
+That is 52 cells (51 gates and one flop) and 37 reconnected pins. The new
+register takes the clear after the hold buffer that already serves the sticky
+bit, and the sticky bit's reset, scan enable and clock nets.
+
+Placement, repair and routing
+-----------------------------
+
+* A new cell that drives cells of 1.1 is placed beside them, and one that drives
+  only new cells beside the cells that feed it, so that the new nets carry the
+  distance. The new register goes beside the sticky bit. Fill is taken out within
+  15 um and two rows of each new cell, every other cell is locked, and the
+  legalizer places the new cells.
+* Every net of 1.1 is held with ``dont_touch`` while ``repair_design`` and
+  ``repair_timing`` work on the new nets, timed on placement estimates with the
+  fitted wire model. Setup repair runs only if the worst path through the new logic
+  is below the ECO's 0.35 ns margin. Hold repair keeps the flow's 0.05 ns margin.
+  The script stops if any cell of 1.1 was resized or moved.
+* Only the touched nets (those with a new or reconnected pin) lose their wires.
+  Global routing is incremental, then the detailed router and the antenna repair
+  run as in the flow. ``flow/finish.tcl``, the GDS stream and the views then run
+  unchanged on the ECO's build folder, ``build/wfc_eco1``.
+
+Frozen table and goals
+----------------------
+
+``[frozen]`` starts from 1.1's ``6_final.odb`` (``build/wfc/6_final.odb``, rebuilt by
+``make``) and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+``clock_tree``. Its one exception is ``interval_clear_seen``, the sink that the
+edit adds to a clock leaf. The sign-off command does not count fill cells.
+
+The goals come from the edit list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - No cell of 1.1 moves
+   * - ``cells_removed``
+     - 0
+     - The edit removes nothing
+   * - ``cells_resized``
+     - 0
+     - Every cell of 1.1 is held during repair
+   * - ``cells_added``
+     - 84
+     - 52 edit cells, plus 6 fanout buffers (two 17-load clears at 8 loads each), 2 repeaters on ``hit_drops_clear``, 16 hold buffers for the 34 new ``aclk`` to ``clk`` endpoints and 8 antenna diodes
+   * - ``nets_rerouted``
+     - 220
+     - 114 nets with a new or reconnected pin (the 52 new outputs, 14 request word bits, 4 strobes, ``execute``, ``request_write``, ``core_clear_n``, ``busy``, the hit gate's enable, the response's old D net, the 32 counter bits' old D nets, the sticky bit's output, its delayed clear and the inverted clear, and the new register's clock, reset and scan-enable nets), 32 nets for the buffers above, and 74 (half of those 146) for neighbours that the detailed router reroutes
