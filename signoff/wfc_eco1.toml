@@ -26,7 +26,8 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 # POWER
 
 [power]
-workload = "test=workload"
+# The bench runs of the patched copy carry the case folder in their names.
+workload = "test=workload,cases=cases"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

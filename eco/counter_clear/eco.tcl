@@ -111,6 +111,27 @@ proc nearest_copy {net x y} {
     return $best
 }
 
+# A net of 1.1 that already drives the fanout limit of 8 can't take a new
+# load. Its scan-data load and the new one then share a new buffer, so the
+# net keeps 8 loads and only a scan hop gains a gate.
+set taps 0
+proc tap {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 8} { return $net }
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ne "SCD"} continue
+        set name eco1_tap_$::taps
+        incr ::taps
+        set copy [add_cell sg13g2_buf_1 $name [list A $net] X]
+        reconnect [$iterm getInst] SCD $copy
+        return $copy
+    }
+    utl::error FLW 41 "eco1: [$net getName] is at the fanout limit and has no scan-data load"
+}
+
 # THE REQUEST DECODE (u_axil)
 # request_word is tbl_addr[15:2], request_strobe tbl_wstrb and request_write
 # tbl_write. Both clears and the new OKAY follow execute, core_clear_n and
@@ -118,8 +139,8 @@ proc nearest_copy {net x y} {
 set execute [find_net u_axil/execute]
 lassign [[driver_of $execute] getLocation] ex ey
 set core_clear [nearest_copy [find_net core_clear_n] $ex $ey]
-proc address {bit} { return [find_net "tbl_addr\\\[$bit\\\]"] }
-proc strobe {bit} { return [find_net "tbl_wstrb\\\[$bit\\\]"] }
+proc address {bit} { return [tap [find_net "tbl_addr\\\[$bit\\\]"]] }
+proc strobe {bit} { return [tap [find_net "tbl_wstrb\\\[$bit\\\]"]] }
 
 set high_a [add_cell sg13g2_nor4_1 eco1_word_high_a [list A [address 15] B [address 14] C [address 13] D [address 12]] Y]
 set high_b [add_cell sg13g2_nor4_1 eco1_word_high_b [list A [address 11] B [address 10] C [address 9] D [address 8]] Y]
@@ -129,7 +150,8 @@ set low_seven [add_cell sg13g2_and4_1 eco1_word_low_seven [list A [address 4] B 
 set event_info [add_cell sg13g2_nor2b_1 eco1_word_event_info [list A [address 5] B_N $low_seven] Y]
 set low_zero [add_cell sg13g2_nor3_1 eco1_word_low_zero [list A [address 4] B [address 3] C [address 2]] Y]
 set hit_drops [add_cell sg13g2_and3_1 eco1_word_hit_drops [list A [address 5] B $low_zero C $word_high] X]
-set counter_write [add_cell sg13g2_and3_1 eco1_counter_write [list A $execute B [find_net tbl_write] C $core_clear] X]
+set counter_write [add_cell sg13g2_and3_1 eco1_counter_write [list A [tap $execute] B [tap [find_net tbl_write]] \
+    C [tap $core_clear]] X]
 set strobe_high [add_cell sg13g2_or2_1 eco1_strobe_high [list A [strobe 2] B [strobe 3]] X]
 set strobe_low [add_cell sg13g2_or2_1 eco1_strobe_low [list A [strobe 0] B [strobe 1]] X]
 set ignored_clear [add_cell sg13g2_and3_1 eco1_ignored_starts_clear [list A $counter_write B $event_info C $strobe_high] X \
