@@ -76,9 +76,12 @@ of the expected kind. Request bits are the request registers' outputs
    * - Clear decode: ``execute & request_write & core_clear_n``, strobe ORs, the two clears
      - 3 ``and3``, 2 ``or2`` (5)
      - none
-   * - Response: OKAY for a counter write the core can take
-     - ``or2``, ``and2``, ``nor2b`` (3)
+   * - Response: OKAY for a counter write the core can take, unless a table answer is pending (``tbl_req``)
+     - ``or2``, ``nand3b``, ``and2`` (3)
      - D of the ``s_axil_bresp[1]`` flop
+   * - Fanout: ``request_word[12]`` already drives 8 loads, so its scan-data load and the new decode input share a buffer
+     - ``buf_1`` (1)
+     - SCD of the ``request_word[3]`` flop
    * - Event gate: ``busy | ignored_starts_clear`` on the busy input of the enable's ``or2``
      - ``or2`` (1)
      - B of that ``or2``, so the path from ``evt_start`` keeps its one gate
@@ -98,7 +101,7 @@ of the expected kind. Request bits are the request registers' outputs
      - ``or2`` (1)
      - A2 of the sticky bit's ``a21o``
 
-That is 52 cells (51 gates and one flop) and 37 reconnected pins. The new
+That is 53 cells (52 gates and one flop) and 38 reconnected pins. The new
 register takes the clear after the hold buffer that already serves the sticky
 bit, and the sticky bit's reset, scan enable and clock nets.
 
@@ -119,6 +122,12 @@ Placement, repair and routing
   Global routing is incremental, then the detailed router and the antenna repair
   run as in the flow. ``flow/finish.tcl``, the GDS stream and the views then run
   unchanged on the ECO's build folder, ``build/wfc_eco1``.
+* The detailed router also rips up and moves neighbours of the new wires, clock
+  nets among them. On 1.1's database (R14) it moved seven clock nets, and a moved
+  stretch of the trunk put 1.1's latest sink 24 ps later, so that skew read
+  0.605 ns against the 0.6 ns cap (``runs/09_release_1_2.rst``). Holding the
+  clock nets as fixed special wiring during the route left six violations that
+  the router could not clear, and was not finished.
 
 Frozen table and goals
 ----------------------
@@ -146,8 +155,8 @@ The goals come from the edit list:
      - 0
      - Every cell of 1.1 is held during repair
    * - ``cells_added``
-     - 84
-     - 52 edit cells, plus 6 fanout buffers (two 17-load clears at 8 loads each), 2 repeaters on ``hit_drops_clear``, 16 hold buffers for the 34 new ``aclk`` to ``clk`` endpoints and 8 antenna diodes
+     - 85
+     - 53 edit cells, plus 6 fanout buffers (two 17-load clears at 8 loads each), 2 repeaters on ``hit_drops_clear``, 16 hold buffers for the 34 new ``aclk`` to ``clk`` endpoints and 8 antenna diodes
    * - ``nets_rerouted``
-     - 220
-     - 114 nets with a new or reconnected pin (the 52 new outputs, 14 request word bits, 4 strobes, ``execute``, ``request_write``, ``core_clear_n``, ``busy``, the hit gate's enable, the response's old D net, the 32 counter bits' old D nets, the sticky bit's output, its delayed clear and the inverted clear, and the new register's clock, reset and scan-enable nets), 32 nets for the buffers above, and 74 (half of those 146) for neighbours that the detailed router reroutes
+     - 222
+     - 116 nets with a new or reconnected pin (the 53 new outputs, 14 request word bits, 4 strobes, ``execute``, ``request_write``, ``core_clear_n``, ``tbl_req``, ``busy``, the hit gate's enable, the response's old D net, the 32 counter bits' old D nets, the sticky bit's output, its delayed clear and the inverted clear, and the new register's clock, reset and scan-enable nets), 32 nets for the buffers above, and 74 (half of those 148) for neighbours that the detailed router reroutes

@@ -147,7 +147,7 @@ except = ["u_core/u_sequencer/interval_clear_seen$_DFF_PN0_"]
 reason = "interval_clear_seen is the one new register, a sink added beside the STATUS bit on that bit's own clock leaf"
 
 # ECO BOUNDS
-# From the hand-listed edit in doc/eco_counter_clear.rst: 52 cells and 114
+# From the hand-listed edit in doc/eco_counter_clear.rst: 53 cells and 116
 # nets with a new or reconnected pin, plus 32 buffers, hold buffers and diodes
 # with their nets, plus the neighbours that the detailed router reroutes (up to
 # half of the touched nets).
@@ -166,8 +166,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 84
+max = 85
 
 [[goal]]
 figure = "nets_rerouted"
-max = 220
+max = 222

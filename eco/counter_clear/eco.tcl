@@ -161,10 +161,12 @@ set drops_clear [add_cell sg13g2_and3_1 eco1_hit_drops_clear [list A $counter_wr
 
 # RESPONSE
 # A write to either counter register that the core can take answers OKAY.
+# The table's own answer takes the response while tbl_req is high.
 set response [find_inst {u_axil/s_axil_bresp\[1\]$_SDFFE_PN0P_}]
 set counter_word [add_cell sg13g2_or2_1 eco1_counter_word [list A $event_info B $hit_drops] X]
-set counter_okay [add_cell sg13g2_and2_1 eco1_counter_okay [list A $counter_write B $counter_word] X]
-set response_error [add_cell sg13g2_nor2b_1 eco1_response_error [list A $counter_okay B_N [pin_net $response D]] Y]
+set counter_error [add_cell sg13g2_nand3b_1 eco1_counter_error \
+    [list A_N [tap [find_net tbl_req]] B $counter_write C $counter_word] Y]
+set response_error [add_cell sg13g2_and2_1 eco1_response_error [list A $counter_error B [pin_net $response D]] X]
 reconnect $response D $response_error
 
 # IGNORED STARTS (u_sequencer)
