@@ -126,8 +126,8 @@ Placement, repair and routing
   nets among them. On 1.1's database (R14) it moved seven clock nets, and a moved
   stretch of the trunk put 1.1's latest sink 24 ps later, so that skew read
   0.605 ns against the 0.6 ns cap (``runs/09_release_1_2.rst``). Holding the
-  clock nets as fixed special wiring during the route left six violations that
-  the router could not clear, and was not finished.
+  clock nets as fixed special wiring during the route was tried twice and is not
+  finished (the same record gives why).
 
 Frozen table and goals
 ----------------------

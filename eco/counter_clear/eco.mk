@@ -63,3 +63,17 @@ $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/stamps/gds
 ECO1_FINAL := -o $(ECO1_BUILD)/6_final.odb -o $(ECO1_BUILD)/6_final.gds
 eco1_views: $(ECO1_BUILD)/6_final.gds
 	$(ECO1_SUBMAKE) $(ECO1_FINAL) view_files SIGNOFF_REPORT=build/signoff/wfc_eco1
+
+# PATHS
+# The worst paths from evt_start on release 1.1 and on the ECO, and those
+# through the new cells, each on the sign-off extraction of its own layout.
+.PHONY: eco1_paths
+eco1_paths:
+	@mkdir -p $(ECO1_BUILD)/reports
+	PATHS_ODB=$(BUILD)/6_final.odb PATHS_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef PATHS_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef \
+	  PATHS_OUTPUT=$(ECO1_BUILD)/reports/eco1_paths_release_1_1.txt \
+	  $(OPENROAD) -exit -no_init -threads 2 $(ECO1_DIR)/paths.tcl >/dev/null
+	PATHS_ODB=$(ECO1_BUILD)/6_final.odb PATHS_SPEF_SLOW=$(ECO1_BUILD)/views/$(DESIGN)_slow.spef \
+	  PATHS_SPEF_FAST=$(ECO1_BUILD)/views/$(DESIGN)_fast.spef PATHS_OUTPUT=$(ECO1_BUILD)/reports/eco1_paths.txt \
+	  $(OPENROAD) -exit -no_init -threads 2 $(ECO1_DIR)/paths.tcl >/dev/null
+	@cat $(ECO1_BUILD)/reports/eco1_paths_release_1_1.txt $(ECO1_BUILD)/reports/eco1_paths.txt
