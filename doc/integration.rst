@@ -55,6 +55,38 @@ port registers of 1.433 ns (``core_clk``) and 1.285 ns (``axil_clk``) in R13; th
 project's clock tree check measures the latest and earliest sinks at the slow and
 fast corners only, so the table has no typical column.
 
+Release 1.2 (ECO 1, not yet released) changes nothing at the pins. Its LEF equals
+release 1.1's byte for byte, and its ports, pin shapes, pin order, outline and
+clock tree cells are those of 1.1 (the sign-off's ``frozen`` check). Only the
+timing views are new: they are written from the ECO's final layout into
+``build/wfc_eco1/views/`` by the same targets. R15 (``runs/09_release_1_2.rst``)
+is ``make signoff`` of the ECO. On its layout every clock figure lies within 2 ps
+of 1.1's above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R15, ECO layout)
+     - Slow
+     - Fast
+   * - Latest clock sink, ``core_clk`` / ``axil_clk``
+     - 2.483 / 2.280 ns
+     - 1.161 / 0.961 ns
+   * - Earliest clock sink, ``core_clk`` / ``axil_clk``
+     - 1.902 / 1.947 ns
+     - 0.840 / 0.820 ns
+   * - Skew across both trees
+     - 0.581 ns
+     - 0.341 ns
+   * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
+     - 2.188 / 2.046 ns
+     - 1.000 / 0.867 ns
+
+Power at the typical corner in R15 on the ECO's layout: full load 47.078 mW
+(standard cells 34.385 mW, clock network 10.454 mW), idle 2.137 mW (standard cells
+2.132 mW, clock network 1.896 mW), two lanes 17.071 mW; with the SRAM accesses
+counted 62.108, 2.137 and 22.507 mW (``make power_runs``).
+
 Power at the typical corner in R13, with the sign-off command's typical SPEF:
 full load 47.068 mW (standard cells 34.375 mW, of it clock network 10.450 mW),
 idle 2.130 mW (standard cells 2.124 mW, clock network 1.893 mW), two lanes

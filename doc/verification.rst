@@ -235,6 +235,14 @@ The draw put one mutant in the new logic (``request_strobe[2]`` stuck at 0 in
 ``ignored_starts_clear``), which ``counters`` catches. The four survivors are
 those of release 1.1 in the table above.
 
+R15, ``make signoff`` of the ECO flow, ran ``signoff run signoff/wfc_eco1.toml
+--record`` on the ECO's layout, which repeats the bench, coverage and mutants on the
+patched copy, runs every bench run on the resynthesized and the final netlist
+(gatesim, 18 of 18), and proves the final netlist equal to the resynthesized
+netlist and to the patched RTL (SIGNOFF PASS, ``runs/09_release_1_2.rst``). The
+scan shift simulation, clock gating, clock tree, TopMetal2, tie, power and view
+checks ran on the same layout. ``--release`` was not run.
+
 Weaknesses that the work found and left:
 
 * A counter write that answers SLVERR because the core reset starts during it can

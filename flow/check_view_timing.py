@@ -13,7 +13,7 @@ parser.add_argument("--design", default="wfc")
 parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
 parser.add_argument("--signoff", required=True, help="the sign-off command's output folder for the design")
 parser.add_argument("--mode", default="func")
-parser.add_argument("--database", default="6_final.odb", help="file name of the judged database in report.json")
+parser.add_argument("--database", default="6_final.odb", help="path or file name of the judged database in report.json")
 parser.add_argument("--tolerance", type=float, default=0.05, help="ns")
 arguments = parser.parse_args()
 
@@ -182,7 +182,12 @@ database = None
 try:
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
-    matches = [digest for name, digest in inputs.items() if os.path.basename(name) == arguments.database]
+    # A configuration with a frozen start names two databases of one file name,
+    # so the judged one is matched by its path where the report has it.
+    matches = [digest for name, digest in inputs.items() if name == arguments.database]
+    if not matches:
+        matches = [digest for name, digest in inputs.items()
+                   if os.path.basename(name) == os.path.basename(arguments.database)]
     database = matches[0] if len(matches) == 1 else None
     problems = [] if database else [f"report.json names {len(matches)} inputs called {arguments.database}"]
 except (OSError, ValueError) as error:

@@ -99,7 +99,7 @@ check_views: $(VIEW_FILES)
 	$(PYTHON) flow/check_views.py $(VIEWS) --design $(DESIGN) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	  >$(REPORTS)/7_views_check.txt 2>&1 || status=1; \
 	$(PYTHON) flow/check_view_timing.py $(VIEWS) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-	  --signoff $(SIGNOFF_REPORT) --database $(notdir $(VIEW_ODB)) >>$(REPORTS)/7_views_check.txt 2>&1 || status=1; \
+	  --signoff $(SIGNOFF_REPORT) --database $(VIEW_ODB) >>$(REPORTS)/7_views_check.txt 2>&1 || status=1; \
 	cat $(REPORTS)/7_views_check.txt; exit $$status
 
 # The bad case breaks the LEF, the Liberty, one SPEF and both SDCs, and the

@@ -143,3 +143,21 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.160 (61,192 cells)
      - ``08_release_1_1_run.rst``
+   * - R14: ECO 1 of ``44df55f`` on R13's final database, in the working build folder; sign-off as ``wfc_eco1`` and the own checks on its layout
+     - ECO to GDS; sign-off FAIL (electrical: one net at fanout 9; equiv and rtl: ``s_axil_bresp[1]``; power and IR could not find the workload run); own clock tree check FAIL (skew 0.605 ns)
+     - slack check pass (sign-off, 36 of 36)
+     - 0 (sign-off)
+     - pass (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 59 cells added to R13's 61,192
+     - ``09_release_1_2.rst``
+   * - R15: ``make signoff`` of ``aa65113`` from a clean checkout and an empty build folder, fast-forwarded to ``181a1df`` before its ECO stage: release 1.1 rebuilt and signed off, ECO 1 applied and signed off as ``wfc_eco1``
+     - ``make signoff``: ``wfc`` SIGNOFF PASS, ``wfc_eco1`` SIGNOFF PASS; own checks pass on the ECO's layout, ``check_views`` after a fix to the check (``--release`` not run)
+     - +0.406 (sign-off, ECO)
+     - 0 (sign-off)
+     - +0.054 (sign-off, ECO)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.161 (61,252 cells)
+     - ``09_release_1_2.rst``

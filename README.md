@@ -36,6 +36,27 @@ against the 2.7 ns cap; idle clock-network power 1.893 mW (2.397 mW); 61,192
 placed cells in 1.1601 mm2 (70,407 in 1.2398 mm2); 1,154 hold buffers (2,797).
 Setup at sign-off is +0.415 ns (+0.480 ns) and hold +0.054 ns (+0.079 ns).
 
+**Release 1.2 (ECO 1) is not released yet.** ECO 1 lets software clear
+`IGNORED_STARTS` and `HIT_DROPS` by a write and keeps an interval error that is
+set on either edge of a `STATUS` clear. It is made on 1.1's final database, with
+1.1's outline, pins, port budgets and clock tree (`doc/eco_counter_clear.rst`).
+In `main`, the RTL, flow and sign-off scripts, constraints, testbench and case
+data are those of 1.1, and `make` rebuilds 1.1's database. `make signoff` now
+rebuilds 1.1 and signs it off as `wfc`, applies the ECO to its final database
+from the patches and scripts in `eco/counter_clear`, signs the result off as
+`wfc_eco1` (`signoff/wfc_eco1.toml`), and runs the project's own checks on the
+ECO's layout. R15, `make signoff` from a clean checkout and an empty build
+folder (its checkout fast-forwarded from `aa65113` to `181a1df` before the ECO
+stage, `runs/09_release_1_2.rst`), rebuilt 1.1's `6_final.odb` byte for byte
+equal to R13's and gave SIGNOFF PASS for `wfc` (29 checks) and for `wfc_eco1` (30 checks: setup +0.406 ns, hold +0.054 ns, equivalence, frozen items and the ECO's bounds, DRC, LVS). On the
+ECO's layout the project's own checks pass (insertion 2.483 ns and skew 0.581 ns
+at the slow corner, scan shift through the eight chains, clock gating, TopMetal2,
+ties, idle 6.20% and two lanes 36.26%), `check_views` passes once a fault of the check itself was corrected (it matched the sign-off report's database by file name, and the ECO's report names two), and the LEF
+equals 1.1's byte for byte. The ECO added 60 cells to 1.1's and moved none.
+`signoff run signoff/wfc_eco1.toml --release` has not been run, so 1.2 is not a
+release, and an earlier run of the same edit (R14) shows that the router can move
+a clock trunk and push the skew to 0.605 ns.
+
 Release 1.0 is the flow and RTL of `c49732c` (R9, record `runs/06_release_run.rst`).
 To rebuild it, check out `c49732c` into a folder beside this one (so that `lock`
 finds the locked files) and run `make signoff` there with an empty `build/`; to
@@ -49,7 +70,8 @@ Figures from the runs in `runs/index.rst`. R13 is `make signoff` of `4411513`,
 release 1.1, from a clean checkout and an empty build folder; its record, with
 every figure below set against release 1.0's (R9), is
 `runs/08_release_1_1_run.rst`, and the flow's earlier runs are in the records
-before it.
+before it. Every target below is also met on the ECO's layout (R15); the table of
+each figure for 1.1 against the ECO is in `runs/09_release_1_2.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -136,8 +158,11 @@ lock,design,bench,coverage,mutants`, the testbench's negative check, the operand
 isolation checks with their two mutants (`tests/isolation_fails.sh`), the
 four-state simulation, the flow through placement, `signoff run --early` on the
 placed database, the floorplan, tie-cell, constraint and supply checks with their
-negative cases, and the views check's negative cases (16 minutes on this machine
-for `c49732c`, 19 for `c9b87d0` with a release run beside it).
+negative cases, the views check's negative cases, and for ECO 1 the patched
+copy's `signoff run signoff/wfc_eco1.toml --only lock,design,bench,coverage,mutants`,
+its unit benches and `--early` on its resynthesized netlist (27 minutes for
+`181a1df` with `make signoff` running beside it; 16 minutes for `c49732c` before
+ECO 1).
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`
 (rounds of repair on the sign-off command's SPEF, rerouting only the touched
@@ -146,7 +171,12 @@ nets), `final` and `gds`. Then `views` (hand-off views), `check_clock_tree`,
 `clock_segments` (insertion and idle clock power by segment of the tree),
 `area_report`, `hold_buffers`, `correlation` (setup at the slow corner and hold
 at the fast corner, each stage against sign-off), `metal_density` and `wire_rc`
-(refits the wire model to a routed build). `make signoff` builds everything from a clean checkout to GDS
+(refits the wire model to a routed build). ECO 1: `make eco1_src` (the patched
+copy in `build/wfc_eco1/src`), `eco1_synth` (its netlist with 1.1's synthesis
+settings, the equivalence reference), `eco1` and `eco1_gds` (the edit on
+`build/wfc/6_final.odb`, then fill and GDS in `build/wfc_eco1`); the view and
+check targets run on the ECO's build folder as `signoff/run_all.sh` shows.
+`make signoff` builds everything from a clean checkout to GDS
 and runs the sign-off command with `--record` beside the views and the project's
 own checks (R13: 88 minutes to GDS on 8 threads, and 78 minutes more for
 the sign-off command, most of it the DRC deck, with the views, the own checks
@@ -164,6 +194,7 @@ SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages the scripts ca
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | ECO 1: RTL and test patches, the script that edits 1.1's database, its make targets |
 | `tb/`, `tests/` | Top-level testbench, generated cases and their generator, unit benches, four-state and scan simulations, negative cases |
 | `model/` | Bit-exact Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
