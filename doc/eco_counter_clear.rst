@@ -160,3 +160,21 @@ The goals come from the edit list:
    * - ``nets_rerouted``
      - 222
      - 116 nets with a new or reconnected pin (the 53 new outputs, 14 request word bits, 4 strobes, ``execute``, ``request_write``, ``core_clear_n``, ``tbl_req``, ``busy``, the hit gate's enable, the response's old D net, the 32 counter bits' old D nets, the sticky bit's output, its delayed clear and the inverted clear, and the new register's clock, reset and scan-enable nets), 32 nets for the buffers above, and 74 (half of those 148) for neighbours that the detailed router reroutes
+
+What was run
+------------
+
+* R14 ran the edit of ``44df55f`` on R13's database and found three faults, each
+  fixed before R15: a ninth load on ``request_word[12]``, the power workload's run
+  name, and the response term in states where ``tbl_req`` meets ``execute``.
+* R15 is ``make signoff``: release 1.1 rebuilt (its ``6_final.odb`` equal to
+  R13's), SIGNOFF PASS for ``wfc`` and for ``wfc_eco1`` (60 cells added, none
+  moved, removed or resized, 162 nets rerouted), and every own check on the ECO's
+  layout, ``check_views`` after a fault of the check was corrected.
+* CI runs the patched copy's bench, coverage and mutants, its unit benches and
+  ``--early`` on its resynthesized netlist.
+
+Not run: ``signoff run signoff/wfc_eco1.toml --release``, and a ``make signoff``
+of one commit from start to end (R15's checkout moved from ``aa65113`` to
+``181a1df`` before its ECO stage). Holding the clock nets during the ECO's route
+is not finished. The figures are in ``runs/09_release_1_2.rst``.
