@@ -41,7 +41,9 @@ Setup at sign-off is +0.415 ns (+0.480 ns) and hold +0.054 ns (+0.079 ns).
 set on either edge of a `STATUS` clear. It is made on 1.1's final database, with
 1.1's outline, pins, port budgets and clock tree (`doc/eco_counter_clear.rst`).
 In `main`, the RTL, flow and sign-off scripts, constraints, testbench and case
-data are those of 1.1, and `make` rebuilds 1.1's database. `make signoff` now
+data are those of 1.1, apart from a correction to the views check
+(`flow/check_view_timing.py`, which no build stage reads), and `make gds`
+rebuilds 1.1's database byte for byte (R15). `make signoff` now
 rebuilds 1.1 and signs it off as `wfc`, applies the ECO to its final database
 from the patches and scripts in `eco/counter_clear`, signs the result off as
 `wfc_eco1` (`signoff/wfc_eco1.toml`), and runs the project's own checks on the
