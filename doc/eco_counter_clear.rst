@@ -174,7 +174,13 @@ What was run
 * CI runs the patched copy's bench, coverage and mutants, its unit benches and
   ``--early`` on its resynthesized netlist.
 
-Not run: ``signoff run signoff/wfc_eco1.toml --release``, and a ``make signoff``
-of one commit from start to end (R15's checkout moved from ``aa65113`` to
-``181a1df`` before its ECO stage). Holding the clock nets during the ECO's route
-is not finished. The figures are in ``runs/09_release_1_2.rst``.
+* R16 is ``make signoff`` of one commit (``c9635d4``) from start to end, from a
+  clean checkout and an empty build folder: release 1.1 rebuilt byte for byte
+  again, the ECO's database equal to R15's (SHA-256 in the record), SIGNOFF PASS
+  for ``wfc`` and ``wfc_eco1``, all 16 steps of ``signoff/run_all.sh`` passed,
+  and ``signoff run signoff/wfc_eco1.toml --release`` on the same build:
+  SIGNOFF PASS, 31 checks passed, the record 20 of 20.
+
+Not finished: holding the clock nets' wires during the ECO's route (R14's router
+moved a clock trunk; R15 and R16 kept it). The figures are in
+``runs/09_release_1_2.rst``.

@@ -55,18 +55,19 @@ port registers of 1.433 ns (``core_clk``) and 1.285 ns (``axil_clk``) in R13; th
 project's clock tree check measures the latest and earliest sinks at the slow and
 fast corners only, so the table has no typical column.
 
-Release 1.2 (ECO 1, not yet released) changes nothing at the pins. Its LEF equals
+Release 1.2 (ECO 1) changes nothing at the pins. Its LEF equals
 release 1.1's byte for byte, and its ports, pin shapes, pin order, outline and
 clock tree cells are those of 1.1 (the sign-off's ``frozen`` check). Only the
 timing views are new: they are written from the ECO's final layout into
-``build/wfc_eco1/views/`` by the same targets. R15 (``runs/09_release_1_2.rst``)
-is ``make signoff`` of the ECO. On its layout every clock figure lies within 2 ps
-of 1.1's above:
+``build/wfc_eco1/views/`` by the same targets. R15 and R16
+(``runs/09_release_1_2.rst``) are ``make signoff`` of the ECO; both made the same
+final database, byte for byte, and R16 is the release run. On its layout every
+clock figure lies within 2 ps of 1.1's above:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R15, ECO layout)
+   * - Figure (R15 and R16, ECO layout)
      - Slow
      - Fast
    * - Latest clock sink, ``core_clk`` / ``axil_clk``
@@ -82,7 +83,7 @@ of 1.1's above:
      - 2.188 / 2.046 ns
      - 1.000 / 0.867 ns
 
-Power at the typical corner in R15 on the ECO's layout: full load 47.078 mW
+Power at the typical corner in R15 and R16 on the ECO's layout: full load 47.078 mW
 (standard cells 34.385 mW, clock network 10.454 mW), idle 2.137 mW (standard cells
 2.132 mW, clock network 1.896 mW), two lanes 17.071 mW; with the SRAM accesses
 counted 62.108, 2.137 and 22.507 mW (``make power_runs``).

@@ -163,9 +163,24 @@ database), the clock segments, the area and hold-buffer reports and the hold
 correlation added. R11 and R12, earlier runs of the 1.1 flow, are not releases
 (``runs/07_release_1_1.rst``, ``runs/08_release_1_1_run.rst``).
 
+Release 1.2 (commit c9635d4, ECO 1 on 1.1's database) was judged by R16, ``make
+signoff`` from a clean checkout and an empty build folder
+(``runs/09_release_1_2.rst``). It rebuilt 1.1 and ran the sign-off command on it
+as ``wfc`` with ``--record``; applied the ECO and ran the sign-off command on its
+layout as ``wfc_eco1`` with ``--record`` (SIGNOFF PASS, 30 checks, with the
+``frozen`` check and the ECO's goals), and with ``--release`` on the same build
+(SIGNOFF PASS, 31 checks passed, the record 20 of 20); and ran the own checks
+of 1.1 on the ECO's layout.
+
 What did not run on R9 or R13: ``tests/xprop``, the isolation mutants and the
 views' negative cases run in CI (``make ci``), on the same RTL and scripts, not as
-part of the release run. The unit benches ran in neither.
+part of the release run. The unit benches ran in neither. R16 ran none of
+these either: CI ran them on ``c9635d4`` (19 steps passed, with an empty HOME),
+together with five of the patched copy's unit benches (hit path, sequencer, table
+port, AXI4-Lite front end and core); the lane and time base, event buffer and
+reset synchronizer benches ran neither in R16 nor in that CI run. Metal density
+was measured (``make metal_density``) but is not judged: the block carries no fill. The SRAMs are black boxes to LVS
+and abstract views to timing and power.
 
 Release 1.2 (ECO 1)
 -------------------
@@ -241,7 +256,11 @@ patched copy, runs every bench run on the resynthesized and the final netlist
 (gatesim, 18 of 18), and proves the final netlist equal to the resynthesized
 netlist and to the patched RTL (SIGNOFF PASS, ``runs/09_release_1_2.rst``). The
 scan shift simulation, clock gating, clock tree, TopMetal2, tie, power and view
-checks ran on the same layout. ``--release`` was not run.
+checks ran on the same layout. ``--release`` was not run on R15's build. R16,
+``make signoff`` of ``c9635d4`` from a clean checkout and an empty build folder,
+made the same ECO database byte for byte, repeated every check above with the
+same figures, and ran ``signoff run signoff/wfc_eco1.toml --release`` on its
+build: SIGNOFF PASS, 31 checks passed, the record 20 of 20.
 
 Weaknesses that the work found and left:
 
@@ -254,6 +273,3 @@ Weaknesses that the work found and left:
   bench and at the top.
 * ``counters`` leaves out a start on the edge before A0 from ``0xFFFF`` (each
   saturation costs about 65,000 cycles), and both resets together during a clear.
- Metal density was measured
-(``make metal_density``) but is not judged: the block carries no fill. The SRAMs
-are black boxes to LVS and abstract views to timing and power.

@@ -1,5 +1,5 @@
-Release 1.2: ECO 1 on release 1.1's database (R14, R15)
-=======================================================
+Release 1.2: ECO 1 on release 1.1's database (R14, R15, R16)
+============================================================
 
 Release 1.2 is ECO 1 (``doc/eco_counter_clear.rst``) on the final database of
 release 1.1. ``signoff run signoff/wfc.toml --only lock`` passed (3 of 3) before
@@ -263,7 +263,7 @@ Every figure of the README, 1.1 against the ECO
 
    * - Figure
      - Release 1.1 (R13)
-     - ECO layout (R15)
+     - ECO layout (R15; R16 the same)
    * - Setup, slow corner, func (sign-off)
      - +0.415 ns
      - +0.406 ns
@@ -319,10 +319,102 @@ Every figure of the README, 1.1 against the ECO
      - SIGNOFF PASS (29 checks passed)
      - SIGNOFF PASS (30 checks passed)
 
-What did not run
-~~~~~~~~~~~~~~~~
+What did not run in R15
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/wfc_eco1.toml --release`` was not run on R15's build: it
 needs the rows that R15's ``--record`` writes, and a whole run takes about as long
-as the sign-off itself, which did not fit before this record was written. So
-release 1.2 is not released, and the README keeps 1.1 as the release.
+as the sign-off itself, which did not fit before R15's record was written. R16
+below is the run of one commit from start to end, with ``--release``.
+
+R16: ``make signoff`` of one commit, and the release bars
+---------------------------------------------------------
+
+R16 is ``make signoff`` of commit ``c9635d4`` from a clean clone of ``main`` laid
+beside the working checkout, with ``build/`` a link to an empty
+folder, on 8 threads, on a newly set-up machine of the same kind (15 cores,
+47 GiB). Nothing was changed in the checkout during the run; ``git status`` was
+clean after it. ``signoff/run_all.sh`` printed::
+
+    PASS  gds                      3326 s
+    PASS  view_files                357 s
+    PASS  eco1                      459 s
+    PASS  eco1_view_files           414 s
+    PASS  clock_tree                103 s
+    PASS  top_metal                   8 s
+    PASS  scan_shift                 56 s
+    PASS  clock_gating                2 s
+    PASS  ties_final                  3 s
+    PASS  power_runs                326 s
+    PASS  clock_segments            101 s
+    PASS  area_report                 5 s
+    PASS  metal_density             125 s
+    PASS  signoff                  2497 s
+          SIGNOFF PASS wfc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  signoff_eco1             2588 s
+          SIGNOFF PASS wfc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  check_views                47 s
+    signoff_all: 16 passed, 0 failed
+
+The two sign-off runs ran side by side on 8 cores each, beside the ECO and the
+own checks; their DRC took 2,492 s and 2,581 s.
+
+Databases and views, by SHA-256 and ``cmp``::
+
+    aa745a389ffa1ba5614984fe3d22bebc3780f57ac4b5862a374bce7448325450  R16 build/wfc/6_final.odb (equals R13's and R15's)
+    758b00ae0ef2aeb41e6c33678cd13ed159f6196ce621c31bcad130e87b990fe7  R16 build/wfc_eco1/6_final.odb (equals R15's)
+    c0a09e6d945f97d6de1661545ec7e68182f08d89dc81f01d61ad90a3c6f7b3c2  R16 build/wfc/views/wfc.lef
+    cmp build/wfc_eco1/views/wfc.lef build/wfc/views/wfc.lef: no difference
+
+So release 1.1 was rebuilt byte for byte once more, and the ECO's script, run on
+it, made the same database as in R15. The ECO's lines are R15's, line for line
+(53 cells added, 601 fill cells removed, 7 cells from repair, 60 cells added in
+all, 0 start cells moved, 123 nets touched, wires dropped on 63, worst setup
+slack through the new logic 0.821 ns), and so are the ``frozen`` figures (60
+cells added, 0 removed, 0 resized, 0 moved, 162 nets rerouted; bounds 85, 0, 0,
+0 and 222). Both ``--record`` runs wrote the rows that ``runs/signoff.csv``
+already held, unchanged.
+
+Sign-off of the ECO's layout, ``wfc_eco1`` (from its ``report.json``): setup
++0.406 ns at the slow corner (``evt_start`` to the table port's write gate),
+output setup +2.029 ns; hold +0.054 ns (func) and +0.059 ns (shift) at the fast
+corner, output hold +0.114 ns; electrical 19 of 19, the worst slew an SRAM data
+input at 0.488 ns against 0.595 ns; IR drop 0.063% (0.755 mV) on VDD and 0.099%
+(1.19 mV) on VSS; DRC with 862 KLayout rules and no marker (metal density not
+judged, the block has no metal fill); LVS 11 of 11 (211,539 instances, 61,696
+nets, 379 ports); equivalence of the final netlist with the resynthesized one
+(9,026 of 9,026 registers, 156 outputs, 1,874 macro inputs) and with the patched
+RTL (8,988 of 8,994 registers' next states proved, 6 compare points on 20,000
+random cycles in 64 runs, as for release 1.1); bench 13 of 13 with the
+``counters`` run, gate-level simulation 18 of 18, lines and branches 100%,
+mutants 29 of 30 and 17 of 20.
+
+The own checks' figures equal R15's: latest sink 2.483 ns at the slow corner and
+1.161 ns at the fast, skew 0.581 ns and 0.341 ns across both trees in both modes;
+8 chains of 173, 1,264, 1,266, 1,264, 1,265, 1,264, 1,265 and 1,265 flops, all
+9,026 scan flops; 99.39% of 9,026 flops behind clock gates, none behind more
+than two; idle 6.20% and two lanes 36.26% of full load; nothing on TopMetal2;
+``check_views`` passes (the LEF's 377 signal pins on Metal2 and Metal3, Liberty
+at slow, typ and fast against the sign-off's port figures).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/wfc_eco1.toml --release -j 14 --out
+build/signoff/wfc_eco1_release`` on R16's build, started once both ``--record``
+runs had ended (1,005 s, its DRC 995 s)::
+
+    PASS  slack        36 of 36 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 268 s
+    PASS  lvs          11 of 11 items passed, 977 s
+    PASS  drc          3 of 3 items passed, 995 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wfc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal the ``--record`` run's (setup +0.40646 ns, hold +0.05352 ns,
+51,430 synthesized cells, 46.864 mW). With SIGNOFF PASS for both sign-offs, the
+release bars passed and every own check passed on the same build, release 1.2 is
+the flow of ``c9635d4``, and the README names it.
+
+``doc/layout.png`` is R16's ECO GDS (``flow/picture.py``).

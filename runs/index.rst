@@ -161,3 +161,12 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.161 (61,252 cells)
      - ``09_release_1_2.rst``
+   * - R16: release 1.2; ``make signoff`` of ``c9635d4`` from a clean checkout and an empty build folder: release 1.1 rebuilt (byte for byte) and signed off, ECO 1 applied (its database equal to R15's) and signed off as ``wfc_eco1``
+     - ``make signoff``: ``wfc`` SIGNOFF PASS, ``wfc_eco1`` SIGNOFF PASS, all own checks pass on the ECO's layout; ``--release`` of ``wfc_eco1`` SIGNOFF PASS (31 checks, record included)
+     - +0.406 (sign-off, ECO)
+     - 0 (sign-off)
+     - +0.054 (sign-off, ECO)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.161 (61,252 cells)
+     - ``09_release_1_2.rst``
