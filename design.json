@@ -60,7 +60,8 @@
       "+test=backpressure",
       "+test=axi",
       "+test=errors",
-      "+test=cases"
+      "+test=cases",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -64,6 +64,8 @@ module wfc (
   logic        status_acquiring;
   logic        status_interval_error;
   logic        interval_error_clear;
+  logic        ignored_starts_clear;
+  logic        hit_drops_clear;
   logic [6:0]  status_event_number;
   logic [15:0] status_ignored_starts;
   logic [15:0] status_hit_drops;
@@ -128,6 +130,8 @@ module wfc (
     .status_acquiring      (status_acquiring),
     .status_interval_error (status_interval_error),
     .interval_error_clear  (interval_error_clear),
+    .ignored_starts_clear  (ignored_starts_clear),
+    .hit_drops_clear       (hit_drops_clear),
     .status_event_number   (status_event_number),
     .status_ignored_starts (status_ignored_starts),
     .status_hit_drops      (status_hit_drops),
@@ -168,6 +172,8 @@ module wfc (
     .status_acquiring      (status_acquiring),
     .status_interval_error (status_interval_error),
     .interval_error_clear  (interval_error_clear),
+    .ignored_starts_clear  (ignored_starts_clear),
+    .hit_drops_clear       (hit_drops_clear),
     .status_event_number   (status_event_number),
     .status_ignored_starts (status_ignored_starts),
     .status_hit_drops      (status_hit_drops),

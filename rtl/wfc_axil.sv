@@ -40,6 +40,8 @@ module wfc_axil
   input  logic        status_acquiring,
   input  logic        status_interval_error,
   output logic        interval_error_clear,
+  output logic        ignored_starts_clear,
+  output logic        hit_drops_clear,
   input  logic [6:0]  status_event_number,
   input  logic [15:0] status_ignored_starts,
   input  logic [15:0] status_hit_drops,
@@ -205,7 +207,9 @@ module wfc_axil
       GRID_PERIOD_WORD,
       GRID_OFFSET_WORD,
       CFD_THRESHOLD_WORD,
-      STATUS_WORD:        write_allowed = 1'b1;
+      STATUS_WORD,
+      EVENT_INFO_WORD,
+      HIT_DROPS_WORD:     write_allowed = 1'b1;
       CFD_WORD:           write_allowed = delay_in_range;
       default:            write_allowed = 1'b0;
     endcase
@@ -229,6 +233,15 @@ module wfc_axil
       interval_error_clear <= register_write & (request_word[3:0] == STATUS_WORD) & request_strobe[1] & request_data[8];
     end
   end
+
+  // The statistics counters live in the core. A write that selects a byte of a
+  // counter clears it; the data is ignored. The clear is decoded from execute and
+  // the request registers, so it is high for exactly one aclk period, which the
+  // core sees on two clk edges.
+  assign ignored_starts_clear = register_write & (request_word[3:0] == EVENT_INFO_WORD)
+                              & (request_strobe[2] | request_strobe[3]);
+  assign hit_drops_clear      = register_write & (request_word[3:0] == HIT_DROPS_WORD)
+                              & (request_strobe[0] | request_strobe[1]);
 
   // RESPONSE
   // An acknowledge that arrives with the core's reset still reports the access,

@@ -37,6 +37,8 @@ module wfc_core
   output logic         status_acquiring,
   output logic         status_interval_error,
   input  logic         interval_error_clear,
+  input  logic         ignored_starts_clear,
+  input  logic         hit_drops_clear,
   output logic [6:0]   status_event_number,
   output logic [15:0]  status_ignored_starts,
   output logic [15:0]  status_hit_drops,
@@ -139,6 +141,7 @@ module wfc_core
     .drain_done            (drain_done),
     .interval_error        (interval_error),
     .interval_error_clear  (interval_error_clear),
+    .ignored_starts_clear  (ignored_starts_clear),
     .status_busy           (status_busy),
     .status_acquiring      (status_acquiring),
     .status_interval_error (status_interval_error),
@@ -277,6 +280,7 @@ module wfc_core
     .m_axis_hit_tdata   (m_axis_hit_tdata),
     .m_axis_hit_tvalid  (m_axis_hit_tvalid),
     .m_axis_hit_tready  (m_axis_hit_tready),
+    .hit_drops_clear    (hit_drops_clear),
     .hit_drops          (status_hit_drops)
   );
 

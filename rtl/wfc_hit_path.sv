@@ -13,6 +13,7 @@ module wfc_hit_path (
   output logic [47:0]  m_axis_hit_tdata,
   output logic         m_axis_hit_tvalid,
   input  logic         m_axis_hit_tready,
+  input  logic         hit_drops_clear,     // held for one aclk period: two clk edges
   output logic [15:0]  hit_drops
 );
 
@@ -37,9 +38,11 @@ module wfc_hit_path (
   assign active = (|crossing_valid) | (|pending_valid) | (write_pointer != read_pointer)
                 | m_axis_hit_tvalid | (|drop_flags);
 
+  // The drop counter's clear opens the gate on the two clk edges that see it. With
+  // the unit idle, every other register here keeps its value on those edges.
   wfc_clock_gate u_hit_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active | hit_drops_clear),
     .test_enable (scan_en),
     .gated_clk   (hit_clk)
   );
@@ -241,7 +244,11 @@ module wfc_hit_path (
       hit_drops  <= '0;
     end else begin
       drop_flags <= drop_flags_next;
-      hit_drops  <= drop_sum[15:0] | {16{drop_sum[16]}};
+      // The clear wins on both of its edges: drops counted on either are lost.
+      if (hit_drops_clear)
+        hit_drops <= '0;
+      else
+        hit_drops <= drop_sum[15:0] | {16{drop_sum[16]}};
     end
   end
 

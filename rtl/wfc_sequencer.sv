@@ -47,6 +47,7 @@ module wfc_sequencer (
   input  logic            drain_done,
   input  logic            interval_error,
   input  logic            interval_error_clear,
+  input  logic            ignored_starts_clear,
   output logic            status_busy,
   output logic            status_acquiring,
   output logic            status_interval_error,
@@ -65,6 +66,7 @@ module wfc_sequencer (
   logic [6:0]  event_number;
   logic [15:0] ignored_starts;
   logic        error_sticky;
+  logic        interval_clear_seen;  // the interval-error clear was high at the last clk edge
   logic [4:0]  macro_used;
 
   logic        s0_first;
@@ -109,9 +111,12 @@ module wfc_sequencer (
 
   // EVENT STATE
   // The set counter returns to 0 after set 1023, so it needs no load at evt_start.
+  // The counter clear opens the gate on the two clk edges that see it; it joins
+  // busy, behind evt_start. While idle the other registers here keep their values
+  // on those edges: no set is valid, no start is accepted and last_pipe holds zeros.
   wfc_clock_gate u_gate_event (
     .clk         (clk),
-    .enable      (evt_start | busy),
+    .enable      (evt_start | (busy | ignored_starts_clear)),
     .test_enable (scan_en),
     .gated_clk   (clk_event)
   );
@@ -133,7 +138,11 @@ module wfc_sequencer (
         event_number <= event_seen ? event_number + 7'd1 : 7'd0;
       end
 
-      if (evt_start & busy & (ignored_starts != 16'hFFFF)) begin
+      // The clear wins on both of its edges, whatever the old value, so a start
+      // ignored on either of them is not counted.
+      if (ignored_starts_clear) begin
+        ignored_starts <= 16'd0;
+      end else if (evt_start & busy & (ignored_starts != 16'hFFFF)) begin
         ignored_starts <= ignored_starts + 16'd1;
       end
 
@@ -240,12 +249,22 @@ module wfc_sequencer (
   end
 
   // STATUS
+  // The clear is held for one aclk period and so is seen on two clk edges. It acts
+  // on the first only, so that an interval error set on either edge stays set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_clear_seen <= 1'b0;
+    end else begin
+      interval_clear_seen <= interval_error_clear;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_sticky <= 1'b0;
     end else if (interval_error) begin
       error_sticky <= 1'b1;
-    end else if (interval_error_clear) begin
+    end else if (interval_error_clear & ~interval_clear_seen) begin
       error_sticky <= 1'b0;
     end
   end

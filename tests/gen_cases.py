@@ -336,6 +336,29 @@ def build_errors():
     return run
 
 
+def build_counters():
+    run = Run("counters")
+    rng = random.Random(707)
+    table_index = run.add_tables(random_tables(rng, 50000, 60000))
+
+    # 0: normal event, busy while its drain is held
+    codes = pulse_train(rng, baseline(rng))
+    stimulus = run.add_stimulus(codes, no_gaps())
+    run.add_event(dict(grid_offset=1000), table_index, 40, stimulus)
+
+    # 1: all eight lanes cross together every third grid sample, for drops
+    codes = baseline(rng, noise=0)
+    for k in range(10, SETS - 10, 3):
+        for lane in range(LANES):
+            codes[k][lane] = 8192 + 1500
+    stimulus = run.add_stimulus(codes, no_gaps())
+    event = run.add_event(dict(grid_period=60000, grid_offset=0, cfd=0x180), table_index, 0,
+                          stimulus)
+    assert all(len(records) > 200 for records in run.result(event).hits_by_lane)
+    assert not run.result(event).interval_error
+    return run
+
+
 def find_wide_offset(tables, cells, period, wide_k, clamp):
     widths = [tables.width_of(cell) for cell in cells]
     for offset in range(0, period, 211):
@@ -472,11 +495,14 @@ def build_cases():
 
 
 BUILDERS = [build_workload, build_idle, build_twolane, build_resets, build_backpressure, build_axi,
-            build_errors, build_cases]
+            build_errors, build_cases, build_counters]
 
 
 def main():
+    names = sys.argv[1:]
     for builder in BUILDERS:
+        if names and builder.__name__.removeprefix("build_") not in names:
+            continue
         run = builder()
         run.write()
         print(f"{run.name}: {len(run.events)} events, {len(run.stimuli)} stimuli, "

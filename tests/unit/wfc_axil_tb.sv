@@ -66,6 +66,8 @@ module wfc_axil_tb;
   logic        status_acquiring = 1'b0;
   logic        status_interval_error;
   logic        interval_error_clear;
+  logic        ignored_starts_clear;
+  logic        hit_drops_clear;
   logic [6:0]  status_event_number = '0;
   logic [15:0] status_ignored_starts = '0;
   logic [15:0] status_hit_drops = '0;
@@ -128,6 +130,8 @@ module wfc_axil_tb;
     .status_acquiring      (status_acquiring),
     .status_interval_error (status_interval_error),
     .interval_error_clear  (interval_error_clear),
+    .ignored_starts_clear  (ignored_starts_clear),
+    .hit_drops_clear       (hit_drops_clear),
     .status_event_number   (status_event_number),
     .status_ignored_starts (status_ignored_starts),
     .status_hit_drops      (status_hit_drops),
@@ -241,6 +245,31 @@ module wfc_axil_tb;
     end
   end
 
+  // The core's counters clear on every clk edge that sees their clear. A clear
+  // seen on an edge after which the core's clear is low was cut by a core reset.
+  int   ignored_clear_clk_edges = 0;
+  int   hit_clear_clk_edges = 0;
+  int   cut_clears = 0;
+  logic last_edge_clear = 1'b0;
+
+  always @(posedge clk) begin
+    if (judging && (ignored_starts_clear || hit_drops_clear) && !core_clear_n) begin
+      fail("counter clear high while the core is in reset");
+    end
+    if (last_edge_clear && !core_clear_n) begin
+      cut_clears++;
+    end
+    if (ignored_starts_clear) begin
+      status_ignored_starts <= 16'd0;
+      ignored_clear_clk_edges++;
+    end
+    if (hit_drops_clear) begin
+      status_hit_drops <= 16'd0;
+      hit_clear_clk_edges++;
+    end
+    last_edge_clear <= ignored_starts_clear | hit_drops_clear;
+  end
+
   // Request fields hold while the request is up.
   logic        last_req = 1'b0;
   logic [52:0] last_fields;
@@ -272,6 +301,12 @@ module wfc_axil_tb;
   logic [31:0] prev_rdata;
   logic prev_clear_pulse = 1'b0;
   int   clear_pulses = 0;
+  logic prev_ignored_clear = 1'b0;
+  logic prev_hit_clear = 1'b0;
+  int   ignored_clear_pulses = 0;
+  int   hit_clear_pulses = 0;
+  int   ignored_clear_edge = 0;                 // aclk edge that last saw the clear high
+  int   hit_clear_edge = 0;
   int   core_release_edge = 0;                  // first aclk edge that sees the core out of reset
   int   axil_release_edge = 0;                  // first aclk edge that sees the AXI side out of reset
 
@@ -336,6 +371,20 @@ module wfc_axil_tb;
       end
       clear_pulses++;
     end
+    if (judging && ignored_starts_clear) begin
+      if (prev_ignored_clear) begin
+        fail("ignored_starts_clear high for more than one aclk cycle");
+      end
+      ignored_clear_pulses++;
+      ignored_clear_edge = aclk_cycle;
+    end
+    if (judging && hit_drops_clear) begin
+      if (prev_hit_clear) begin
+        fail("hit_drops_clear high for more than one aclk cycle");
+      end
+      hit_clear_pulses++;
+      hit_clear_edge = aclk_cycle;
+    end
 
     if (!axil_clear_n) judging <= 1'b1;
     if (core_clear_n && !prev_core_clear_n) core_release_edge = aclk_cycle;
@@ -353,6 +402,8 @@ module wfc_axil_tb;
     prev_rresp        <= rresp;
     prev_rdata        <= rdata;
     prev_clear_pulse  <= interval_error_clear;
+    prev_ignored_clear <= ignored_starts_clear;
+    prev_hit_clear    <= hit_drops_clear;
   end
 
   // REGISTER MODEL
@@ -362,6 +413,8 @@ module wfc_axil_tb;
   logic [12:0] model_cfd;
   logic [15:0] model_cfd_threshold;
   int          expected_clear_pulses = 0;
+  int          expected_ignored_clears = 0;
+  int          expected_hit_clears = 0;
 
   task automatic model_reset();
     model_lane_enable   = 8'hFF;
@@ -425,6 +478,8 @@ module wfc_axil_tb;
         end
         14'd5: if (apply) model_cfd_threshold = merged[15:0];
         14'd6: if (apply && strobe[1] && data[8]) expected_clear_pulses++;
+        14'd7: if (apply && (strobe[2] || strobe[3])) expected_ignored_clears++;
+        14'd8: if (apply && (strobe[0] || strobe[1])) expected_hit_clears++;
         default: response = SLVERR;
       endcase
     end
@@ -798,9 +853,9 @@ module wfc_axil_tb;
     write_word(16'h0000, 32'hFFFF_FFFF, 4'b1111, result);
     expect_response(result, SLVERR, "ID write");
     write_word(16'h001C, 32'hFFFF_FFFF, 4'b1111, result);
-    expect_response(result, SLVERR, "EVENT_INFO write");
+    expect_response(result, OKAY, "EVENT_INFO write");
     write_word(16'h0020, 32'hFFFF_FFFF, 4'b0000, result);
-    expect_response(result, SLVERR, "HIT_DROPS write");
+    expect_response(result, OKAY, "HIT_DROPS write");
     foreach (holes[i]) begin
       logic [15:0] hole = holes[i];
       write_word(hole, $urandom(), 4'b1111, result);
@@ -837,6 +892,146 @@ module wfc_axil_tb;
     if (result.read_data[8]) fail("interval error not cleared");
     write_word(16'h0018, 32'h0000_0100, 4'b0010, result);
     read_word(16'h0018, result);
+  endtask
+
+  // Counter clears: a write that selects a byte of a counter answers OKAY and
+  // raises its clear for the aclk cycle after the handshake, seen on two clk
+  // edges; the other clear stays low.
+  task automatic counter_write(input logic [15:0] address, input logic [3:0] strobe, input logic [1:0] response,
+                               input bit clears_ignored, input bit clears_hit, input string what);
+    result_t     result;
+    int          ignored_pulses = ignored_clear_pulses;
+    int          hit_pulses = hit_clear_pulses;
+    int          ignored_edges = ignored_clear_clk_edges;
+    int          hit_edges = hit_clear_clk_edges;
+    logic [15:0] ignored_value;
+    logic [15:0] hit_value;
+    logic [6:0]  event_number;
+    random_status();
+    status_ignored_starts |= 16'h0001;
+    status_hit_drops      |= 16'h0001;
+    ignored_value = status_ignored_starts;
+    hit_value     = status_hit_drops;
+    event_number  = status_event_number;
+    write_word(address, $urandom(), strobe, result);
+    expect_response(result, response, what);
+    checks++;
+    if (ignored_clear_pulses - ignored_pulses != int'(clears_ignored) ||
+        hit_clear_pulses - hit_pulses != int'(clears_hit)) begin
+      fail($sformatf("%s: %0d IGNORED_STARTS and %0d HIT_DROPS clears, expected %0d and %0d", what,
+                     ignored_clear_pulses - ignored_pulses, hit_clear_pulses - hit_pulses,
+                     clears_ignored, clears_hit));
+    end
+    if (ignored_clear_clk_edges - ignored_edges != 2 * int'(clears_ignored) ||
+        hit_clear_clk_edges - hit_edges != 2 * int'(clears_hit)) begin
+      fail($sformatf("%s: clears seen on %0d and %0d clk edges", what,
+                     ignored_clear_clk_edges - ignored_edges, hit_clear_clk_edges - hit_edges));
+    end
+    if ((clears_ignored && ignored_clear_edge != result.accept_cycle + 1) ||
+        (clears_hit && hit_clear_edge != result.accept_cycle + 1)) begin
+      fail($sformatf("%s: clear seen on aclk edge %0d and %0d, handshake on edge %0d", what,
+                     ignored_clear_edge, hit_clear_edge, result.accept_cycle));
+    end
+    if (status_ignored_starts !== (clears_ignored ? 16'd0 : ignored_value) ||
+        status_hit_drops !== (clears_hit ? 16'd0 : hit_value) || status_event_number !== event_number) begin
+      fail($sformatf("%s: counters %h %h %h after the write", what, status_ignored_starts, status_hit_drops,
+                     status_event_number));
+    end
+    read_word({address[15:2], 2'b00}, result);
+  endtask
+
+  task automatic test_counter_clears();
+    result_t     result;
+    result_t     read_result;
+    logic [31:0] expected;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      counter_write(16'h001C | 16'($urandom_range(3, 0)), 4'(strobe), OKAY, strobe[2] | strobe[3], 1'b0,
+                    $sformatf("EVENT_INFO write with strobes %b", 4'(strobe)));
+      counter_write(16'h0020 | 16'($urandom_range(3, 0)), 4'(strobe), OKAY, 1'b0, strobe[0] | strobe[1],
+                    $sformatf("HIT_DROPS write with strobes %b", 4'(strobe)));
+    end
+    counter_write(16'h0000, 4'b1111, SLVERR, 1'b0, 1'b0, "ID write");
+    counter_write(16'h0000, 4'b0100, SLVERR, 1'b0, 1'b0, "ID write with byte 2");
+    counter_write(16'h0018, 4'b1111, OKAY, 1'b0, 1'b0, "STATUS write");
+    counter_write(16'h0004, 4'b1111, OKAY, 1'b0, 1'b0, "LANE_ENABLE write");
+    counter_write(16'h0024, 4'b1111, SLVERR, 1'b0, 1'b0, "write above HIT_DROPS");
+    counter_write(16'h005C, 4'b1111, SLVERR, 1'b0, 1'b0, "write to an alias of EVENT_INFO");
+
+    // reads never clear
+    begin
+      int pulses;
+      pulses = ignored_clear_pulses + hit_clear_pulses;
+      for (int round = 0; round < 8; round++) begin
+        read_word(16'h001C, result);
+        read_word(16'h0020, result);
+      end
+      checks++;
+      if (ignored_clear_pulses + hit_clear_pulses != pulses) fail("counter clear on a read");
+    end
+
+    // a read waiting with the write returns the cleared counter, not the data
+    stall_random = 1'b0;
+    for (int word = 7; word <= 8; word++) begin
+      transfer_t write_transfer = '{write: 1'b1, address: 16'(4 * word), data: 32'hFFFF_FFFF, strobe: 4'b1111};
+      transfer_t read_transfer  = '{write: 1'b0, address: 16'(4 * word), data: 32'd0, strobe: 4'd0};
+      random_status();
+      status_ignored_starts |= 16'h0001;
+      status_hit_drops      |= 16'h0001;
+      expected = (word == 7) ? {16'd0, 9'd0, status_event_number} : 32'd0;
+      run(1'b1, write_transfer, 1'b1, read_transfer, result, read_result);
+      check(write_transfer, result, decisions.size());
+      check(read_transfer, read_result, decisions.size());
+      checks++;
+      if (read_result.accept_cycle <= result.accept_cycle || result.response != OKAY ||
+          read_result.read_data != expected) begin
+        fail($sformatf("read waiting with a clear of word %0d: %h, expected %h", word, read_result.read_data,
+                       expected));
+      end
+    end
+    stall_random = 1'b1;
+  endtask
+
+  // A counter write with a core reset starting in each clk cycle around it. An
+  // OKAY write clears on two clk edges; an SLVERR one clears on none, or on its
+  // first edge only when the core's clear falls on that edge, and the reset pins
+  // that follow clear the counter anyway.
+  task automatic test_counter_core_reset();
+    int outcomes [3] = '{0, 0, 0};
+    stall_random = 1'b0;
+    for (int delay = 0; delay < 14; delay++) begin
+      transfer_t transfer;
+      result_t   result;
+      result_t   unused;
+      int        edges;
+      int        cut;
+      transfer.write   = 1'b1;
+      transfer.address = delay[0] ? 16'h001C : 16'h0020;
+      transfer.data    = $urandom();
+      transfer.strobe  = 4'b1111;
+      edges = ignored_clear_clk_edges + hit_clear_clk_edges;
+      cut   = cut_clears;
+      fork
+        run(1'b1, transfer, 1'b0, transfer, result, unused);
+        core_reset_pulse(delay, 4);
+      join
+      edges = ignored_clear_clk_edges + hit_clear_clk_edges - edges;
+      cut   = cut_clears - cut;
+      checks++;
+      if (result.response == OKAY && edges == 2) begin
+        outcomes[0]++;
+      end else if (result.response == SLVERR && edges == 0) begin
+        outcomes[1]++;
+      end else if (result.response == SLVERR && edges == 1 && cut == 1) begin
+        outcomes[2]++;
+      end else begin
+        fail($sformatf("counter write with a core reset after %0d cycles: response %b, clear on %0d clk edges",
+                       delay, result.response, edges));
+      end
+      settle();
+    end
+    $display("counter writes against a core reset: %0d cleared, %0d refused, %0d cut on the first edge",
+             outcomes[0], outcomes[1], outcomes[2]);
+    stall_random = 1'b1;
   endtask
 
   task automatic test_tables();
@@ -1157,6 +1352,8 @@ module wfc_axil_tb;
     $display("registers done, %0d errors", errors);
     test_status();
     $display("status done, %0d errors", errors);
+    test_counter_clears();
+    $display("counter clears done, %0d errors", errors);
     test_tables();
     $display("tables done, %0d errors", errors);
     test_same_cycle();
@@ -1166,6 +1363,17 @@ module wfc_axil_tb;
     if (clear_pulses != expected_clear_pulses) begin
       fail($sformatf("%0d interval error clears seen, %0d expected", clear_pulses, expected_clear_pulses));
     end
+    if (ignored_clear_pulses != expected_ignored_clears || hit_clear_pulses != expected_hit_clears) begin
+      fail($sformatf("%0d and %0d counter clears seen, %0d and %0d expected", ignored_clear_pulses,
+                     hit_clear_pulses, expected_ignored_clears, expected_hit_clears));
+    end
+    checks++;
+    if (ignored_clear_clk_edges != 2 * ignored_clear_pulses || hit_clear_clk_edges != 2 * hit_clear_pulses) begin
+      fail($sformatf("counter clears seen on %0d and %0d clk edges for %0d and %0d pulses", ignored_clear_clk_edges,
+                     hit_clear_clk_edges, ignored_clear_pulses, hit_clear_pulses));
+    end
+    test_counter_core_reset();
+    $display("counter clears against a core reset done, %0d errors", errors);
     test_core_reset();
     $display("core reset sweep done, %0d errors", errors);
     test_axil_reset();

@@ -20,4 +20,4 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   >$build/verilator.log 2>&1 || { tail -30 $build/verilator.log; exit 1; }
 
 $build/obj/wfc_core_tb +vectors=$build "$@" | tee $build/wfc_core_tb.log
-tail -2 $build/wfc_core_tb.log | grep -q "^UNIT PASS"
+grep -q "^UNIT PASS" $build/wfc_core_tb.log

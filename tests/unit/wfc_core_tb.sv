@@ -33,6 +33,8 @@ module wfc_core_tb;
   logic         status_acquiring;
   logic         status_interval_error;
   logic         interval_error_clear;
+  logic         ignored_starts_clear;
+  logic         hit_drops_clear;
   logic [6:0]   status_event_number;
   logic [15:0]  status_ignored_starts;
   logic [15:0]  status_hit_drops;
@@ -207,6 +209,40 @@ module wfc_core_tb;
              first_beat_cycle - last_set_cycle, start, status_hit_drops);
   endtask
 
+  // COUNTER CLEARS
+  // Each clear reaches its own unit: the hit path's gate opens for exactly the two
+  // edges of its clear, and the ignored starts change only with theirs. The event
+  // begun here is left open.
+  int hit_clock_edges = 0;
+
+  always @(posedge u_core.u_hit_path.hit_clk) hit_clock_edges++;
+
+  task automatic test_counter_clears();
+    int edges_before;
+    int number;
+    number = status_event_number;
+    evt_start = 1'b1;
+    tick(4);
+    evt_start = 1'b0;
+    if (status_ignored_starts !== 16'd3) fail($sformatf("IGNORED_STARTS %0d, expected 3", status_ignored_starts));
+    tick(20);
+    edges_before = hit_clock_edges;
+    hit_drops_clear = 1'b1;
+    tick(2);
+    hit_drops_clear = 1'b0;
+    tick(4);
+    if (hit_clock_edges - edges_before != 2) fail($sformatf("%0d hit path clock edges for the HIT_DROPS clear", hit_clock_edges - edges_before));
+    if (status_ignored_starts !== 16'd3) fail("HIT_DROPS clear changed IGNORED_STARTS");
+    edges_before = hit_clock_edges;
+    ignored_starts_clear = 1'b1;
+    tick(2);
+    ignored_starts_clear = 1'b0;
+    tick(4);
+    if (hit_clock_edges != edges_before) fail("IGNORED_STARTS clear opened the hit path clock");
+    if (status_ignored_starts !== 16'd0) fail("IGNORED_STARTS not cleared");
+    if (status_event_number !== 7'(number + 1)) fail("event number changed by the clear");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/rtl_core/core_unit";
@@ -223,6 +259,8 @@ module wfc_core_tb;
     cfg_cfd_delay = 5'd4;
     cfg_cfd_threshold = 16'h0200;
     interval_error_clear = 1'b0;
+    ignored_starts_clear = 1'b0;
+    hit_drops_clear = 1'b0;
     axil_in_reset = 1'b0;
     tbl_req = 1'b0;
     tbl_write = 1'b0;
@@ -249,6 +287,7 @@ module wfc_core_tb;
     end
 
     if (status_hit_drops != 0) fail("hits were dropped");
+    test_counter_clears();
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors == 0) begin
       $display("UNIT PASS");

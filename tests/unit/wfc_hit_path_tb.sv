@@ -1,4 +1,4 @@
-// Unit testbench of the hit path: divider corners, arbitration, FIFO credits, drops and resets.
+// Unit testbench of the hit path: divider corners, arbitration, FIFO credits, drops, drop counter clears and resets.
 `timescale 1ns/1ps
 
 module wfc_hit_path_tb;
@@ -22,6 +22,7 @@ module wfc_hit_path_tb;
   logic [47:0]  m_axis_hit_tdata;
   logic         m_axis_hit_tvalid;
   logic         m_axis_hit_tready = 1'b1;
+  logic         hit_drops_clear = 1'b0;
   logic [15:0]  hit_drops;
 
   wfc_hit_path dut (
@@ -38,6 +39,7 @@ module wfc_hit_path_tb;
     .m_axis_hit_tdata   (m_axis_hit_tdata),
     .m_axis_hit_tvalid  (m_axis_hit_tvalid),
     .m_axis_hit_tready  (m_axis_hit_tready),
+    .hit_drops_clear    (hit_drops_clear),
     .hit_drops          (hit_drops)
   );
 
@@ -232,9 +234,178 @@ module wfc_hit_path_tb;
       fail($sformatf("HIT_DROPS %0d, expected %0d", hit_drops, drops_total));
   endtask
 
+  // DROP COUNTER MODEL
+  // A drop is registered at the edge of its crossing and counted on the next edge.
+  // The clear wins on every edge that sees it, whatever the old count.
+  logic counter_checking = 1'b0;
+  int   counter_model;
+  int   drops_registered;
+  int   hit_clock_edges = 0;
+
+  always @(posedge dut.hit_clk)
+    hit_clock_edges++;
+
+  always @(posedge clk) begin
+    int drops_now;
+    if (counter_checking) begin
+      if (hit_drops !== 16'(counter_model))
+        fail($sformatf("HIT_DROPS %0d, model %0d", hit_drops, counter_model));
+      drops_now = 0;
+      for (int lane = 0; lane < 8; lane++)
+        if (crossing_valid[lane] && dut.pending_valid[lane] && !dut.grant[lane])
+          drops_now++;
+      if (hit_drops_clear)
+        counter_model = 0;
+      else if (counter_model + drops_registered > 65535)
+        counter_model = 65535;
+      else
+        counter_model = counter_model + drops_registered;
+      drops_registered = drops_now;
+    end
+  end
+
+  task automatic start_counter_model();
+    counter_model    = int'(hit_drops);
+    drops_registered = $countones(dut.drop_flags);
+    counter_checking = 1'b1;
+  endtask
+
+  function automatic logic [7:0] lane_mask(input int count);
+    return 8'((1 << count) - 1);
+  endfunction
+
+  task automatic fire_lanes(input logic [7:0] lanes);
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane])
+        random_operands(lane);
+  endtask
+
+  task automatic clear_counter();
+    hit_drops_clear = 1'b1;
+    idle(2);
+    hit_drops_clear = 1'b0;
+  endtask
+
+  // With the stream stalled until the FIFO and every pending register are full,
+  // each crossing is a drop.
+  task automatic fill_for_drops();
+    ready_mode = 2;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      fire_lanes(8'hFF);
+      pulse();
+    end
+    idle(2);
+    if (dut.fifo_full !== 1'b1 || dut.pending_valid !== 8'hFF)
+      fail("FIFO and pending registers not full for the drop cases");
+  endtask
+
+  // 65535 is reached with drops left over, so that the counter sits in saturation.
+  task automatic drops_to(input int target);
+    int count;
+    clear_counter();
+    idle(2);
+    count = 0;
+    while (count < target) begin
+      fire_lanes(lane_mask((target - count > 8) ? 8 : target - count));
+      count += (target - count > 8) ? 8 : target - count;
+      pulse();
+    end
+    if (target == 65535) begin
+      fire_lanes(8'hFF);
+      pulse();
+    end
+    idle(2);
+    if (hit_drops !== 16'(target))
+      fail($sformatf("HIT_DROPS %0d before the clear case, expected %0d", hit_drops, target));
+  endtask
+
+  // The clear is high at edges e1 and e2. Drops are counted on the edge before e1
+  // (one lane), on e1 (two), on e2 (three) and on the edge after e2 (four), as
+  // selected by counted[3:0]; each crossing comes one edge before its count.
+  task automatic clear_around_drops(input int old_value, input logic [3:0] counted);
+    logic [15:0] after_edge [6];
+    logic [15:0] expected [6];
+    logic [15:0] before_clear;
+    string       edge_name [6] = '{"e1-2", "e1-1", "e1", "e2", "e2+1", "e2+2"};
+    drops_to(old_value);
+    before_clear = (old_value + (counted[0] ? 1 : 0) > 65535) ? 16'hFFFF : 16'(old_value + (counted[0] ? 1 : 0));
+    expected = '{16'(old_value), before_clear, 16'd0, 16'd0, 16'(counted[3] ? 4 : 0), 16'(counted[3] ? 4 : 0)};
+    for (int step = 0; step < 6; step++) begin
+      if (step < 4 && counted[step])
+        fire_lanes(lane_mask(step + 1));
+      hit_drops_clear = (step == 2 || step == 3);
+      pulse();
+      after_edge[step] = hit_drops;
+    end
+    hit_drops_clear = 1'b0;
+    for (int step = 0; step < 6; step++)
+      if (after_edge[step] !== expected[step])
+        fail($sformatf("clear from %0d with drops counted %b: HIT_DROPS %0d after %s, expected %0d",
+                       old_value, counted, after_edge[step], edge_name[step], expected[step]));
+  endtask
+
+  // State that a clear with the unit idle must leave alone.
+  logic [4:0]             idle_write_pointer;
+  logic [4:0]             idle_fine_pointer;
+  logic [4:0]             idle_read_pointer;
+  logic [7:0]             idle_pending_valid;
+  logic [2:0]             idle_last_lane;
+  logic [15:0][35:0]      idle_entry_meta;
+  logic [15:0][11:0]      idle_entry_fine;
+  logic [7:0][66:0]       idle_pending_record;
+  logic [47:0]            idle_tdata;
+  logic                   idle_tvalid;
+  logic [11:0]            idle_divider_valid;
+
+  task automatic take_idle_state();
+    idle_write_pointer  = dut.write_pointer;
+    idle_fine_pointer   = dut.fine_pointer;
+    idle_read_pointer   = dut.read_pointer;
+    idle_pending_valid  = dut.pending_valid;
+    idle_last_lane      = dut.last_lane;
+    idle_entry_meta     = dut.entry_meta;
+    idle_entry_fine     = dut.entry_fine;
+    idle_pending_record = dut.pending_record;
+    idle_tdata          = m_axis_hit_tdata;
+    idle_tvalid         = m_axis_hit_tvalid;
+    idle_divider_valid  = dut.u_divider.valid;
+  endtask
+
+  task automatic check_idle_state(input string name);
+    if (dut.write_pointer !== idle_write_pointer || dut.fine_pointer !== idle_fine_pointer ||
+        dut.read_pointer !== idle_read_pointer || dut.fifo_full !== 1'b0)
+      fail($sformatf("%s: FIFO pointers changed", name));
+    if (dut.pending_valid !== idle_pending_valid || dut.last_lane !== idle_last_lane || dut.drop_flags !== 8'd0)
+      fail($sformatf("%s: pending, arbiter or drop state changed", name));
+    if (dut.entry_meta !== idle_entry_meta || dut.entry_fine !== idle_entry_fine ||
+        dut.pending_record !== idle_pending_record)
+      fail($sformatf("%s: stored records changed", name));
+    if (m_axis_hit_tdata !== idle_tdata || m_axis_hit_tvalid !== idle_tvalid || m_axis_hit_tvalid !== 1'b0)
+      fail($sformatf("%s: stream register changed", name));
+    if (dut.u_divider.valid !== idle_divider_valid || dut.active !== 1'b0)
+      fail($sformatf("%s: divider or unit activity changed", name));
+  endtask
+
+  task automatic idle_clear(input string name);
+    int edges_before;
+    take_idle_state();
+    edges_before = hit_clock_edges;
+    idle(4);
+    if (hit_clock_edges != edges_before)
+      fail($sformatf("%s: unit clock running while idle", name));
+    clear_counter();
+    idle(4);
+    if (hit_clock_edges - edges_before != 2)
+      fail($sformatf("%s: %0d unit clock edges for the clear, expected 2", name, hit_clock_edges - edges_before));
+    if (hit_drops !== 16'd0)
+      fail($sformatf("%s: HIT_DROPS %0d after the clear", name, hit_drops));
+    check_idle_state(name);
+  endtask
+
   // SEQUENCE
   logic [16:0] corner_a [0:11];
   logic [16:0] corner_b [0:11];
+  int          clear_from [3] = '{0, 16'h8421, 65535};
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -396,6 +567,52 @@ module wfc_hit_path_tb;
     end
     drain_and_check("after reset", 0);
     check_drop_counter();
+
+    // drop counter clear around drops on each edge, from 0, a middle value and saturation
+    clear_scoreboard();
+    fill_for_drops();
+    start_counter_model();
+    foreach (clear_from[i])
+      for (int counted = 0; counted < 16; counted++)
+        clear_around_drops(clear_from[i], 4'(counted));
+    drain_and_check("drop counter clears", 1);
+
+    // clear with the unit idle, with and without a count
+    idle_clear("clear while idle");
+    idle_clear("clear of a zero count while idle");
+
+    // crossings on the clear edges of an idle unit
+    clear_scoreboard();
+    hit_drops_clear = 1'b1;
+    set_crossing(3, 17'd100, 17'd300);
+    pulse();
+    set_crossing(5, 17'd7, 17'd1);
+    pulse();
+    hit_drops_clear = 1'b0;
+    drain_and_check("crossings on the clear edges", 0);
+
+    // clears at random times in random traffic: every record leaves exactly once
+    clear_scoreboard();
+    begin
+      int clear_left;
+      clear_left = 0;
+      for (int cycle = 0; cycle < 6000; cycle++) begin
+        if (cycle % 500 == 0)
+          ready_mode = (cycle / 500) % 3 == 1 ? 2 : 1;
+        for (int lane = 0; lane < 8; lane++)
+          if (($unsigned($random(seed)) % 5) == 0)
+            random_operands(lane);
+        if (clear_left == 0 && ($unsigned($random(seed)) % 40) == 0)
+          clear_left = 2;
+        hit_drops_clear = (clear_left != 0);
+        if (clear_left != 0)
+          clear_left--;
+        pulse();
+      end
+      hit_drops_clear = 1'b0;
+    end
+    drain_and_check("clears in random traffic", 1);
+    counter_checking = 1'b0;
 
     $display("longest crossing to handshake %0d cycles", max_latency);
     if (errors == 0)

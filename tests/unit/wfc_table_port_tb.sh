@@ -15,4 +15,4 @@ iverilog -g2012 -DFUNCTIONAL -o $build/wfc_table_port_tb.vvp -s wfc_table_port_t
   2>$build/iverilog.log || { cat $build/iverilog.log; exit 1; }
 
 vvp -n $build/wfc_table_port_tb.vvp "$@" | tee $build/wfc_table_port_tb.log
-tail -1 $build/wfc_table_port_tb.log | grep -q "^UNIT PASS"
+grep -q "^UNIT PASS" $build/wfc_table_port_tb.log

@@ -40,6 +40,7 @@ module wfc_table_port_tb;
   logic            drain_done;
   logic            interval_error;
   logic            interval_error_clear;
+  logic            ignored_starts_clear;
   logic            status_busy;
   logic            status_acquiring;
   logic            status_interval_error;
@@ -95,6 +96,7 @@ module wfc_table_port_tb;
     .drain_done            (drain_done),
     .interval_error        (interval_error),
     .interval_error_clear  (interval_error_clear),
+    .ignored_starts_clear  (ignored_starts_clear),
     .status_busy           (status_busy),
     .status_acquiring      (status_acquiring),
     .status_interval_error (status_interval_error),
@@ -144,6 +146,7 @@ module wfc_table_port_tb;
   logic [6:0]  m_event_number = '0;
   logic [15:0] m_ignored = '0;
   logic        m_error_sticky = 1'b0;
+  logic        m_clear_seen = 1'b0;
   logic        m_evt_begin = 1'b0;
   logic [4:0]  m_men = '0;
   logic [2:0]  m_valid_pipe = '0;
@@ -210,6 +213,7 @@ module wfc_table_port_tb;
       m_event_number = '0;
       m_ignored = '0;
       m_error_sticky = 1'b0;
+      m_clear_seen = 1'b0;
       m_evt_begin = 1'b0;
       m_valid_pipe = '0;
       m_last_pipe = '0;
@@ -351,7 +355,11 @@ module wfc_table_port_tb;
       m_event_number = m_event_seen ? m_event_number + 7'd1 : 7'd0;
       m_event_seen = 1'b1;
     end
-    if (evt_start && m_busy && m_ignored != 16'hFFFF) m_ignored++;
+    if (ignored_starts_clear) begin
+      m_ignored = '0;
+    end else if (evt_start && m_busy && m_ignored != 16'hFFFF) begin
+      m_ignored++;
+    end
     if (accept) begin
       m_busy = 1'b1;
     end else if (drain_done) begin
@@ -359,11 +367,13 @@ module wfc_table_port_tb;
     end
     m_evt_begin = accept;
 
+    // The STATUS clear is held for two edges and acts on the first.
     if (interval_error) begin
       m_error_sticky = 1'b1;
-    end else if (interval_error_clear) begin
+    end else if (interval_error_clear && !m_clear_seen) begin
       m_error_sticky = 1'b0;
     end
+    m_clear_seen = interval_error_clear;
   end
 
   // The shadow loads exactly at the accepted evt_start.
@@ -620,7 +630,7 @@ module wfc_table_port_tb;
   endtask
 
   task automatic test_ignored_starts();
-    $display("ignored starts: counted while busy, saturating");
+    $display("ignored starts: counted while busy, saturating, cleared");
     start_event(10'd5, 8'h01);
     adc_valid = 1'b1;
     tick();
@@ -631,6 +641,10 @@ module wfc_table_port_tb;
     tick(66000);
     if (status_ignored_starts !== 16'hFFFF) fail("ignored starts did not saturate");
     evt_start = 1'b0;
+    ignored_starts_clear = 1'b1;
+    tick(2);
+    ignored_starts_clear = 1'b0;
+    if (status_ignored_starts !== 16'd0) fail("ignored starts not cleared from saturation");
     drain_delay = 20;
     wait_idle();
   endtask
@@ -651,7 +665,7 @@ module wfc_table_port_tb;
     interval_error = 1'b0;
     tick();
     interval_error_clear = 1'b0;
-    if (status_interval_error !== 1'b0) fail("interval error not cleared");
+    if (status_interval_error !== 1'b1) fail("interval error set on the first edge of a clear lost");
     interval_error = 1'b1;
     interval_error_clear = 1'b1;
     tick();
@@ -841,6 +855,7 @@ module wfc_table_port_tb;
     cfg_cfd_threshold = 16'h0200;
     interval_error = 1'b0;
     interval_error_clear = 1'b0;
+    ignored_starts_clear = 1'b0;
     axil_in_reset = 1'b0;
     tbl_req = 1'b0;
     tbl_write = 1'b0;
