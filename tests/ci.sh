@@ -32,6 +32,7 @@ step signoff_function signoff run signoff/wfc.toml --only lock,design,bench,cove
 step bench_fails tests/run_bench.sh --fails
 step isolation_fails env ISOLATION_BUILD=build/ci/isolation tests/isolation_fails.sh
 step xprop make -C tests/xprop all
+step unit_benches tests/unit/run_all.sh
 
 # FLOW THROUGH PLACEMENT
 step flow_place make place
@@ -42,16 +43,6 @@ step check_ties make check_ties
 step check_ties_fails make check_ties_fails
 step check_constraints_fail make check_constraints_fail
 step check_views_fails make check_views_fails
-
-# ECO 1: THE PATCHED COPY
-# Release 1.2's RTL and tests are release 1.1's with the patches of
-# eco/counter_clear applied to a copy under build/wfc_eco1/src.
-step eco1_copy make eco1_src
-step eco1_function signoff run signoff/wfc_eco1.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff_eco1_function
-step eco1_unit_benches build/wfc_eco1/src/tests/unit/eco_counter_clear.sh
-step eco1_synth make eco1_synth
-step eco1_early signoff run signoff/wfc_eco1.toml --early build/wfc_eco1/1_synth.v --out build/ci/signoff_eco1_early
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
