@@ -34,8 +34,9 @@ endef
 
 CHECK_TIES_ODB ?= $(BUILD)/4_place.odb
 CHECK_TIES_ARGS ?=
+CHECK_SPARES_ODB ?= $(BUILD)/4_place.odb
 
-.PHONY: all synth floorplan pdn place check_floorplan check_floorplan_fails check_ties check_ties_fails check_constraints_fail check_supply_fails clean_flow FORCE
+.PHONY: all synth floorplan pdn place check_floorplan check_floorplan_fails check_ties check_ties_fails check_spares check_spares_fails check_constraints_fail check_supply_fails clean_flow FORCE
 all: place check_floorplan
 
 synth: $(BUILD)/1_synth.v
@@ -74,10 +75,12 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_pdn.log flow/pdn.tcl
 
 # PLACEMENT
-$(STAMPS)/place: $(BUILD)/3_pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/share_ties.tcl $(COMMON) FORCE
+$(STAMPS)/place: $(BUILD)/3_pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_grid.py flow/spares.tcl \
+  flow/share_ties.tcl $(COMMON) FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
+	$(OPENROAD) -exit -no_init -log $(LOGS)/4_0_spare_grid.log -python flow/spare_grid.py $(BUILD)/3_pdn.odb $(SPARE_GRID)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_place.log flow/place.tcl
 
 # CHECKS
@@ -109,12 +112,33 @@ check_ties_fails: $(BUILD)/4_place.odb
 	  | diff tests/cases/ties_bad/expected_failures.txt -
 	@echo "check_ties failed as expected on tests/cases/ties_bad"
 
-# Each SDC under tests/cases/sdc_bad must stop the flow's constraint checks.
-check_constraints_fail: $(BUILD)/2_floorplan.odb
+check_spares: $(BUILD)/4_place.odb
+	$(OPENROAD) -exit -no_init -python flow/check_spares.py $(CHECK_SPARES_ODB) --grid $(SPARE_GRID)
+
+# One bad copy removes a cluster and the other leaves one spare input open. The
+# check must fail on exactly the listed items and name the broken one.
+check_spares_fails: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/tests
+	for case in cluster open; do \
+	  $(OPENROAD) -exit -no_init -python tests/cases/spares_bad/make_bad.py $< $(BUILD)/tests/spares_bad_$$case.odb $$case \
+	    || exit 1; \
+	  ! $(OPENROAD) -exit -no_init -python flow/check_spares.py $(BUILD)/tests/spares_bad_$$case.odb --grid $(SPARE_GRID) \
+	    >$(BUILD)/tests/spares_bad_$$case.log 2>&1 || exit 1; \
+	  sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/spares_bad_$$case.log \
+	    | diff tests/cases/spares_bad/expected_failures_$$case.txt - || exit 1; \
+	  grep -q -F -f $(BUILD)/tests/spares_bad_$$case.item $(BUILD)/tests/spares_bad_$$case.log || exit 1; \
+	done
+	@echo "check_spares failed as expected on tests/cases/spares_bad"
+
+# Each SDC under tests/cases/sdc_bad must stop the flow's constraint checks,
+# and so must a functional register whose clock is tied low on the placement,
+# where the spare flops' tied clocks alone pass.
+check_constraints_fail: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/tests
 	for sdc in tests/cases/sdc_bad/*.sdc; do \
 	  SDC_CASE=$$sdc $(OPENROAD) -exit -no_init -threads $(THREADS) tests/cases/sdc_bad/run.tcl || exit 1; \
 	done
+	$(OPENROAD) -exit -no_init -threads $(THREADS) tests/cases/unclocked_bad/run.tcl
 
 # A cell that no global connection reaches must stop the supply check.
 check_supply_fails: $(BUILD)/3_pdn.odb
@@ -132,12 +156,6 @@ include flow/views.mk
 include signoff/checks.mk
 include flow/reports.mk
 include flow/density.mk
-
-# The ECO's own targets run its sub-makes with another build folder, which
-# must not see them again.
-ifeq ($(BUILD),build/$(DESIGN))
-include eco/counter_clear/eco.mk
-endif
 
 # CI
 .PHONY: ci

@@ -103,8 +103,10 @@ ECO 1 (release 1.2)
 The change that lets software clear ``IGNORED_STARTS`` and ``HIT_DROPS`` by a write
 was reviewed in the same way before its RTL patch was written, from the
 requirements, the plan's ECO section, the interface specification and the RTL of
-the units it touches. Rows E1 to E5 are its findings. The benches named are those
-of the patched copy (``eco/counter_clear``), and ``counters`` is its new bench run.
+the units it touches. Rows E1 to E5 are its findings. The benches named were
+first those of release 1.2's patched copy and are the project's own since release
+2.0 folded the change into the RTL. ``counters`` is the bench run that the change
+added.
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +141,43 @@ of the patched copy (``eco/counter_clear``), and ``counters`` is its new bench r
      - Synthesis remaps each changed unit whole (the hit path alone is 4,431 cells), so a diff against 1.1's netlist lists thousands of cells that the ``placement`` keep can't pass, and a bound from the change in synthesized cell count measures the remap more than the patch.
      - low
      - The edit is listed by hand in the ECO note, and the bounds on added, removed and moved cells and on rerouted nets come from that list with a stated allowance for buffers. The resynthesized netlist is only the equivalence reference.
-     - ``signoff run signoff/wfc_eco1.toml``: ``frozen`` and ``equiv``, with the figures checked against the list in the ECO note
+     - ``signoff run signoff/wfc_eco1.toml`` of release 1.2 (commit c9635d4): ``frozen`` and ``equiv``, with the figures checked against the list in the ECO note
+
+Release 2.0
+-----------
+
+Release 2.0 folds ECO 1 into the RTL and lays the block out anew with spare
+cells and a revision field that a metal-only change can set. The plan's section
+on release 2.0 (the fold, the spare cells, the revision field and the clock tree
+headroom) was reviewed in the same way, from the requirements, the plan and the
+project's flow and check scripts. Rows S1 to S4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each spare flop's clock pin sits on a tie-low net, so OpenSTA lists it as a register with no clock, and the flow's constraint check stops the placement stage. Spares inserted before the scan chains are stitched send the stitching's clock tracing to a tie cell. Spares marked ``dont_touch`` at insertion can't be tied, because tie sharing reconnects them, and get no supply connection, because ``global_connect`` skips them.
+     - high
+     - The spares are inserted after the chains are stitched and before the ties are shared, and their supplies are connected there. They become ``dont_touch`` once the ties are shared. The constraint check sets the spare flops' clock pins apart, counts them and still fails on any other unclocked register.
+     - CI's placement stage (``make place``, step ``flow_place``) passes with the spares in. ``make check_constraints_fail`` fails on ``tests/cases/unclocked_bad``, in which one functional register's clock is tied low.
+   * - S2
+     - The tie check fails a tie that drives a one-input, one-output cell, which every cluster's inverters and buffer do (243 spare inputs on 2.0's placement), and a tie with no load, which is one of each revision pair (8 ties). A metal-only ECO that moves spare inputs off a shared tie leaves more unloaded ties, and ``base_layers`` does not allow them to be deleted.
+     - high
+     - The tie check counts spare inputs and revision pairs apart. A tie whose loads are all spare inputs may drive inverters and buffers and may be left with no load. Each revision pair must have exactly one loaded tie beside the other.
+     - ``make check_ties`` on the placement and the same check on the final layout (``make signoff``, step ``ties_final``) pass. ``make check_ties_fails`` fails on exactly the items listed for ``tests/cases/ties_bad``, among them a functional buffer on a tie and a functional tie with no load.
+   * - S3
+     - A later ECO that needs one more register in a write group hangs a spare flop on that group's clock leaf. With leaves of exactly eight sinks (the kit's fanout limit, which the electrical check holds) a ninth sink fails. A sink added behind another buffer moves by about one pad buffer's delay (0.14 ns), while 1.1's skew of 0.581 ns leaves 19 ps to the 0.6 ns limit.
+     - medium
+     - The tree builds leaves of at most seven sinks, so any leaf can take one more. The base layout aims at skew of at most 0.55 ns, and the ECO picks a leaf whose delay change keeps skew within 0.6 ns.
+     - ``make check_clock_tree`` on 2.0's final layout reports the largest leaf fanout (at most 7) and the skew. The same check fails on ``tests/cases/clock_fanout_bad``, a leaf given one sink more than the bound (``make check_clock_tree_fails``). A spare flop in use is signed off only by release 2.1.
+   * - S4
+     - The flow's antenna repair inserts diodes, and ECO 1's first route needed four on its new long nets. ``base_layers`` allows no new cell, so a metal-only ECO with nets running up to 200 um to a spare fails either ``frozen`` or the antenna check.
+     - medium
+     - The metal-only ECO repairs antennas with jumpers only. Each cluster holds one antenna diode, tied low, which the ECO can move onto a net that a jumper can't mend.
+     - ``make check_spares`` counts each cluster's antenna diode and fails unless its pin is tied low. The jumper-only repair and the ``frozen`` check are covered only by release 2.1, which has not run.

@@ -9,9 +9,14 @@ error keeps a set that lands on either edge of its clear. The register rules are
 in the interface specification, the per-edge outcomes in the plan, and the review
 findings E1 to E5 in the design review.
 
-In ``main`` the RTL, flow and sign-off scripts, constraints, testbench and case
-data stay those of 1.1, and ``make`` still rebuilds 1.1's database.
-``eco/counter_clear`` holds everything that 1.2 adds:
+This note stays as the record of release 1.2. The patch, edit script, sign-off
+configuration and make targets that it names are in commit c9635d4, whose ``make
+signoff`` rebuilds release 1.2. From release 2.0 on, the change is part of the
+project's RTL, testbench, unit benches and case data.
+
+In commit c9635d4 the RTL, flow and sign-off scripts, constraints, testbench and
+case data are those of 1.1, and ``make`` rebuilds 1.1's database.
+``eco/counter_clear`` of that commit holds everything that 1.2 adds:
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +26,7 @@ data stay those of 1.1, and ``make`` still rebuilds 1.1's database.
    * - ``rtl.patch``
      - The RTL change in ``wfc_axil``, ``wfc_sequencer``, ``wfc_hit_path``, ``wfc_core`` and ``wfc``
    * - ``test.patch``
-     - The testbench's new ``counters`` run and changed expectations, the case generator's ``counters`` case, and the unit testbenches with their runner ``tests/unit/eco_counter_clear.sh``
+     - The testbench's new ``counters`` run and changed expectations, the case generator's ``counters`` case, and the unit testbenches with their runner ``tests/unit/eco_counter_clear.sh`` (from release 2.0 on, ``tests/unit/run_all.sh`` runs them with the other unit benches)
    * - ``apply.sh``
      - Makes the patched copy under ``build/wfc_eco1/src``
    * - ``eco.tcl``
@@ -29,9 +34,9 @@ data stay those of 1.1, and ``make`` still rebuilds 1.1's database.
    * - ``eco.mk``
      - The make targets (``eco1_src``, ``eco1_synth``, ``eco1``, ``eco1_gds``, ``eco1_views``)
 
-``signoff/wfc_eco1.toml`` signs the ECO off. It includes the locked
-``signoff/wfc.limits.toml``, so its limits are those of ``wfc``, and reads the patched
-copy's RTL and testbench.
+``signoff/wfc_eco1.toml``, in the same commit, signs the ECO off. It includes
+the locked ``signoff/wfc.limits.toml``, so its limits are those of ``wfc``, and
+reads the patched copy's RTL and testbench.
 
 RTL change
 ----------
@@ -50,9 +55,9 @@ RTL change
 * ``wfc_hit_path`` loads 0 into ``hit_drops`` while the clear is high, and
   ``u_hit_gate`` is enabled by its activity term or ``hit_drops_clear``.
 
-The patched RTL is synthesized with 1.1's settings (``make eco1_synth``). That
-netlist serves only as the equivalence reference, because synthesis maps each
-changed unit anew: it has 51,430 cells against 1.1's 51,256.
+The patched RTL is synthesized with 1.1's settings (``make eco1_synth`` in
+commit c9635d4). That netlist serves only as the equivalence reference, because
+synthesis maps each changed unit anew: it has 51,430 cells against 1.1's 51,256.
 
 The edit
 --------
@@ -121,7 +126,7 @@ Placement, repair and routing
 * Only the touched nets (those with a new or reconnected pin) lose their wires.
   Global routing is incremental, then the detailed router and the antenna repair
   run as in the flow. ``flow/finish.tcl``, the GDS stream and the views then run
-  unchanged on the ECO's build folder, ``build/wfc_eco1``.
+  unchanged on the ECO's build folder, ``build/wfc_eco1`` (commit c9635d4).
 * The detailed router also rips up and moves neighbours of the new wires, clock
   nets among them. On 1.1's database (R14) it moved seven clock nets, and a moved
   stretch of the trunk put 1.1's latest sink 24 ps later, so that skew read
@@ -132,10 +137,10 @@ Placement, repair and routing
 Frozen table and goals
 ----------------------
 
-``[frozen]`` starts from 1.1's ``6_final.odb`` (``build/wfc/6_final.odb``, rebuilt by
-``make``) and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
-``clock_tree``. Its one exception is ``interval_clear_seen``, the sink that the
-edit adds to a clock leaf. The sign-off command does not count fill cells.
+``[frozen]`` starts from 1.1's ``6_final.odb`` (``build/wfc/6_final.odb``,
+rebuilt by ``make`` in commit c9635d4) and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree``. Its one exception
+is ``interval_clear_seen``, the sink that the edit adds to a clock leaf. The sign-off command does not count fill cells.
 
 The goals come from the edit list:
 
@@ -171,15 +176,18 @@ What was run
   R13's), SIGNOFF PASS for ``wfc`` and for ``wfc_eco1`` (60 cells added, none
   moved, removed or resized, 162 nets rerouted), and every own check on the ECO's
   layout, ``check_views`` after a fault of the check was corrected.
-* CI runs the patched copy's bench, coverage and mutants, its unit benches and
-  ``--early`` on its resynthesized netlist.
+* CI on commit c9635d4 ran the patched copy's bench, coverage and mutants, five of
+  its unit benches and ``--early`` on its resynthesized netlist. From release 2.0
+  on, CI runs the bench, coverage, mutants and all nine unit benches on the
+  project's own RTL.
 
 * R16 is ``make signoff`` of one commit (``c9635d4``) from start to end, from a
   clean checkout and an empty build folder: release 1.1 rebuilt byte for byte
   again, the ECO's database equal to R15's (SHA-256 in the record), SIGNOFF PASS
-  for ``wfc`` and ``wfc_eco1``, all 16 steps of ``signoff/run_all.sh`` passed,
-  and ``signoff run signoff/wfc_eco1.toml --release`` on the same build:
-  SIGNOFF PASS, 31 checks passed, the record 20 of 20.
+  for ``wfc`` and ``wfc_eco1``, all 16 steps of that commit's
+  ``signoff/run_all.sh`` passed, and ``signoff run signoff/wfc_eco1.toml
+  --release`` on the same build: SIGNOFF PASS, 31 checks passed, the record 20
+  of 20.
 
 Not finished: holding the clock nets' wires during the ECO's route (R14's router
 moved a clock trunk; R15 and R16 kept it). The figures are in

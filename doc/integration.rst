@@ -58,8 +58,9 @@ fast corners only, so the table has no typical column.
 Release 1.2 (ECO 1) changes nothing at the pins. Its LEF equals
 release 1.1's byte for byte, and its ports, pin shapes, pin order, outline and
 clock tree cells are those of 1.1 (the sign-off's ``frozen`` check). Only the
-timing views are new: they are written from the ECO's final layout into
-``build/wfc_eco1/views/`` by the same targets. R15 and R16
+timing views are new: they were written from the ECO's final layout by the same
+targets, into ``build/wfc_eco1/views/`` of commit c9635d4 (from release 2.0 on,
+``make view_files`` writes them into ``build/wfc/views/``). R15 and R16
 (``runs/09_release_1_2.rst``) are ``make signoff`` of the ECO; both made the same
 final database, byte for byte, and R16 is the release run. On its layout every
 clock figure lies within 2 ps of 1.1's above:

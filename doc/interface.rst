@@ -322,7 +322,7 @@ Registers
      - ``ID``
      - RO
      - ``0x57464301``
-     - Block identifier
+     - bits 31:8 block identifier ``0x574643``, bits 7:0 revision
    * - ``0x04``
      - ``LANE_ENABLE``
      - RW
@@ -372,6 +372,14 @@ SLVERR and changes nothing. The counters ``IGNORED_STARTS`` and ``HIT_DROPS``
 saturate at ``0xFFFF``. When the core sets the interval error in the same cycle in
 which a write clears it, the bit stays set. ``EVENT_INFO`` reads zero until the
 first event.
+
+The revision in ``ID`` bits 7:0 reads ``0x01`` on every layout built from the RTL.
+Each bit is driven by its own pair of tie cells (``rev_tie_hi`` and ``rev_tie_lo``
+side by side, beside the register read multiplexer), with the bit's net on the tie
+that gives its value. Only a metal-only change of the layout sets the revision, by
+moving each changed bit's Metal1 or Metal2 connection to the other tie of its pair,
+so a board can tell a metal revision of the block from its base layers. Software
+compares bits 31:8 to identify the block and reads bits 7:0 as the revision.
 
 In release 1.1 the counters clear only at ``rst_n``, and a write to ``EVENT_INFO`` or
 ``HIT_DROPS`` answers SLVERR and changes nothing. Release 1.2 lets software clear them

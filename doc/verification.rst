@@ -130,13 +130,13 @@ Other checks
 * ``tests/xprop``: a four-state Icarus simulation with the kit's cell and SRAM models,
   in which no stream or AXI control output is unknown after reset. Built without the
   core reset it fails, as it must.
-* ``tests/unit``: unit benches of the lane and time base, the hit path, the event
-  buffer, the table port and sequencer, the AXI4-Lite front end and the reset
-  synchronizer. CI does not run them for release 1.1, and two of their run
-  scripts (``wfc_core_tb.sh`` and ``wfc_table_port_tb.sh``) read only the last log
-  lines for the pass line, which the simulator's own finish lines follow, so they
-  exit 1 even when the bench passes. The patched copy of release 1.2 has both
-  scripts corrected, and CI runs its unit benches (see below).
+* ``tests/unit``: nine unit benches, of the lane and time base (with a four-state
+  Icarus check that their control outputs are known after reset), the hit path,
+  the event buffer, the table port with the sequencer, the sequencer's status
+  counters and sticky bit, the core, the AXI4-Lite front end and the reset synchronizer.
+  Each run script exits 0 only when its bench prints its pass line.
+  ``tests/unit/run_all.sh`` runs all nine and fails if any of them fails, and CI
+  runs it on every landing (about two minutes).
 * ``python3 -m model.wfc_model --selftest``: the model against the review's directed
   cases; ``--selftest-bad`` shows it fails with a wrong rounding.
 
@@ -167,32 +167,36 @@ Release 1.2 (commit c9635d4, ECO 1 on 1.1's database) was judged by R16, ``make
 signoff`` from a clean checkout and an empty build folder
 (``runs/09_release_1_2.rst``). It rebuilt 1.1 and ran the sign-off command on it
 as ``wfc`` with ``--record``; applied the ECO and ran the sign-off command on its
-layout as ``wfc_eco1`` with ``--record`` (SIGNOFF PASS, 30 checks, with the
-``frozen`` check and the ECO's goals), and with ``--release`` on the same build
+layout as ``wfc_eco1`` (``signoff/wfc_eco1.toml`` of that commit) with
+``--record`` (SIGNOFF PASS, 30 checks, with the ``frozen`` check and the ECO's
+goals), and with ``--release`` on the same build
 (SIGNOFF PASS, 31 checks passed, the record 20 of 20); and ran the own checks
 of 1.1 on the ECO's layout.
 
 What did not run on R9 or R13: ``tests/xprop``, the isolation mutants and the
 views' negative cases run in CI (``make ci``), on the same RTL and scripts, not as
 part of the release run. The unit benches ran in neither. R16 ran none of
-these either: CI ran them on ``c9635d4`` (19 steps passed, with an empty HOME),
-together with five of the patched copy's unit benches (hit path, sequencer, table
-port, AXI4-Lite front end and core); the lane and time base, event buffer and
-reset synchronizer benches ran neither in R16 nor in that CI run. Metal density
+these either. CI ran them on ``c9635d4`` (19 steps passed, with an empty HOME),
+together with five unit benches of release 1.2's patched copy (hit path,
+sequencer, table port, AXI4-Lite front end and core). The lane and time base,
+event buffer and reset synchronizer benches ran neither in R16 nor in that CI
+run. From release 2.0 on, CI runs all nine unit benches on the project's own
+RTL, and ``make signoff`` does not run them. Metal density
 was measured (``make metal_density``) but is not judged: the block carries no fill. The SRAMs are black boxes to LVS
 and abstract views to timing and power.
 
 Release 1.2 (ECO 1)
 -------------------
 
-Release 1.2's RTL and tests are a patched copy of 1.1's (``eco/counter_clear``,
-applied by ``make eco1_src`` under ``build/wfc_eco1/src``). ``tb/wfc_tb.sv`` and the
-eight case folders in the project are not edited. The test patch changes only
-the two expectations that the new behaviour changes, both in
-``test_axi_registers``: a write of ``0xFFFFFFFF`` with all strobes to ``EVENT_INFO``
-and to ``HIT_DROPS`` now answers OKAY instead of SLVERR (the reads after them still
-expect 0). It adds the ``counters`` run and its case (made by the patched
-``gen_cases.py``), so the bench has nine runs.
+Release 1.2's RTL and tests were a patched copy of 1.1's, made by ``make
+eco1_src`` from ``eco/counter_clear`` under ``build/wfc_eco1/src`` (all in commit
+c9635d4). Release 2.0 folds that copy into the project, so ``rtl/``, ``tb/`` and
+``tests/`` now hold it. Of 1.1's expectations in ``tb/wfc_tb.sv`` only the two
+that the new behaviour changes are edited, both in ``test_axi_registers``: a
+write of ``0xFFFFFFFF`` with all strobes to ``EVENT_INFO`` and to ``HIT_DROPS``
+now answers OKAY instead of SLVERR (the reads after them still expect 0). The
+eight case folders of 1.1 are unchanged. The bench gains the ``counters`` run and
+its case (made by ``tests/gen_cases.py``), so it has nine runs.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +220,9 @@ expect 0). It adds the ``counters`` run and its case (made by the patched
    * - Back-to-back clears
      - A start after the first clear is cleared by the second
 
-The unit benches of the patched copy cover what the ports can't place
-(``tests/unit/eco_counter_clear.sh`` runs all five):
+Five unit benches cover what the ports can't place. In release 1.2 they ran on
+the patched copy, and now they are among the nine that ``tests/unit/run_all.sh``
+runs:
 
 * hit path: a drop counted on the edge before e1, on e1, on e2 and on the edge
   after, in all 16 combinations, from 0, ``0x8421`` and ``0xFFFF``, with the count
@@ -243,12 +248,13 @@ saturation guard kept in the clear branch and a sticky bit cleared on both edges
 (E2), each fail a unit bench. These copies were built once and are not part of
 the project.
 
-On the patched copy, ``signoff run signoff/wfc_eco1.toml --only
-lock,design,bench,coverage,mutants`` passes: 13 of 13 bench items, line and branch
+On the patched copy of commit c9635d4, ``signoff run signoff/wfc_eco1.toml --only
+lock,design,bench,coverage,mutants`` passed: 13 of 13 bench items, line and branch
 coverage 100%, and 29 of 30 drawn mutants and 17 of 20 in control logic caught.
 The draw put one mutant in the new logic (``request_strobe[2]`` stuck at 0 in
-``ignored_starts_clear``), which ``counters`` catches. The four survivors are
-those of release 1.1 in the table above.
+``ignored_starts_clear``), which ``counters`` caught. The four survivors were
+those of release 1.1 in the table above. From release 2.0 on, CI runs the same
+items with ``signoff/wfc.toml`` on the project's own RTL and bench.
 
 R15, ``make signoff`` of the ECO flow, ran ``signoff run signoff/wfc_eco1.toml
 --record`` on the ECO's layout, which repeats the bench, coverage and mutants on the

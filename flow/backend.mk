@@ -2,7 +2,9 @@
 export CLOCK_ROOT_CELL := sg13g2_buf_16
 export CLOCK_BRANCH_CELL := sg13g2_buf_16
 export CLOCK_LEAF_CELL := sg13g2_buf_8
-export CLOCK_MAX_FANOUT := 8
+# One below the kit's fanout limit of 8, so that any leaf can take one more
+# sink (a spare flop) in a metal-only change.
+export CLOCK_MAX_FANOUT := 7
 export CLOCK_DIRECT_CHOICES := 0 1 2 3 4
 # With the fitted wire model, repeaters every 400 um put the latest register
 # 2.99 ns behind the clock port at the slow corner after the tree, and every
@@ -115,8 +117,10 @@ check_clock_tree: $(BUILD)/6_final.odb $(BUILD)/views/$(DESIGN)_slow.spef $(BUIL
 	  sed -n '/^clock /,$$p' $(REPORTS)/clock_tree_$${mode}_$${corner}.txt; \
 	done; done; exit $$failed
 
-# The bad copy delays one AXI4-Lite flop's clock past the insertion limit. The
-# check must fail on the listed items and name that flop as the latest sink.
+# The first bad copy delays one AXI4-Lite flop's clock past the insertion
+# limit. The check must fail on the listed items and name that flop as the
+# latest sink. The second hangs one sink too many on a core clock leaf, which
+# the check must name with its count.
 check_clock_tree_fails: $(BUILD)/5_cts.odb
 	@mkdir -p $(BUILD)/tests
 	$(OPENROAD) -exit -no_init -threads $(THREADS) tests/cases/clock_tree_bad/make_bad.tcl
@@ -127,6 +131,15 @@ check_clock_tree_fails: $(BUILD)/5_cts.odb
 	  | diff tests/cases/clock_tree_bad/expected_failures.txt -
 	grep '^axil_clk ' $(BUILD)/tests/clock_tree_bad.log | grep -q -F -f $(BUILD)/tests/clock_tree_bad.pin
 	@echo "check_clock_tree failed as expected on tests/cases/clock_tree_bad"
+	$(OPENROAD) -exit -no_init -threads $(THREADS) tests/cases/clock_fanout_bad/make_bad.tcl
+	! CHECK_ODB=$(BUILD)/tests/clock_fanout_bad.odb CHECK_MODE=func CHECK_CORNER=slow \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_clock_tree.tcl >$(BUILD)/tests/clock_fanout_bad.log 2>&1
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/clock_fanout_bad.log \
+	  | grep -F -x -f tests/cases/clock_fanout_bad/expected_failures.txt \
+	  | diff tests/cases/clock_fanout_bad/expected_failures.txt -
+	grep '^FAIL core_clk/func/slow/fanout: ' $(BUILD)/tests/clock_fanout_bad.log \
+	  | grep -q -F "$$(cat $(BUILD)/tests/clock_fanout_bad.net) ($$(($(CLOCK_MAX_FANOUT) + 1)))"
+	@echo "check_clock_tree failed as expected on tests/cases/clock_fanout_bad"
 
 check_top_metal: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(OPENROAD) -exit -no_init -python flow/check_top_metal.py $(BUILD)/6_final.odb

@@ -4,6 +4,19 @@ set corner $::env(CHECK_CORNER)
 set max_insertion 2.7
 set max_skew 0.6
 
+# The tree's own leaf bound, so that every leaf can take one more sink
+if {[info exists ::env(CLOCK_MAX_FANOUT)]} {
+    set max_leaf $::env(CLOCK_MAX_FANOUT)
+} else {
+    set channel [open flow/backend.mk]
+    set found [regexp -line {^export CLOCK_MAX_FANOUT := (\d+)$} [read $channel] -> max_leaf]
+    close $channel
+    if {!$found} {
+        puts "FAIL fanout: no CLOCK_MAX_FANOUT in the environment or in flow/backend.mk"
+        exit 1
+    }
+}
+
 # ONE CORNER
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 define_corners $corner
@@ -58,7 +71,9 @@ if {[llength $macro_pins] == 0} {
 }
 set failures 0
 set arrivals_all {}
-puts [format "%-10s %-6s %-6s %6s %8s %8s %8s  %s" clock mode corner sinks min_ns max_ns skew_ns latest]
+set largest_leaf 0
+set largest_net ""
+puts [format "%-10s %-6s %-6s %6s %8s %8s %8s %5s  %s" clock mode corner sinks min_ns max_ns skew_ns leaf latest]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set pins [all_registers -clock $clock -edge_triggered -clock_pins]
@@ -83,7 +98,36 @@ foreach clock [all_clocks] {
         continue
     }
     set skew [expr {$latest - $earliest}]
-    puts [format "%-10s %-6s %-6s %6d %8.3f %8.3f %8.3f  %s" $name $mode $corner [llength $pins] $earliest $latest $skew $latest_pin]
+
+    # LEAF FANOUT
+    # Sinks of this clock on each net. A spare flop's clock pin sits on a tie,
+    # which no clock reaches, so it is not a sink.
+    set sinks_by_net [dict create]
+    set seen [dict create]
+    foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $seen $pin_name]} continue
+        dict set seen $pin_name 1
+        dict lappend sinks_by_net [get_full_name [get_nets -of_objects $pin]] $pin_name
+    }
+    set leaf 0
+    set over {}
+    dict for {net sinks} $sinks_by_net {
+        set count [llength $sinks]
+        if {$count > $leaf} { set leaf $count }
+        if {$count > $largest_leaf} {
+            set largest_leaf $count
+            set largest_net $net
+        }
+        if {$count > $max_leaf} { lappend over "$net ($count)" }
+    }
+    puts [format "%-10s %-6s %-6s %6d %8.3f %8.3f %8.3f %5d  %s" $name $mode $corner [llength $pins] $earliest $latest \
+        $skew $leaf $latest_pin]
+    if {[llength $over] > 0} {
+        puts [format "FAIL %s/%s/%s/fanout: %d clock nets with more than %d sinks: %s" $name $mode $corner \
+            [llength $over] $max_leaf [join [lrange $over 0 9] ", "]]
+        incr failures
+    }
     if {$unclocked > 0} {
         puts "FAIL $name/$mode/$corner/unclocked: $unclocked sinks without a propagated arrival"
         incr failures
@@ -106,6 +150,7 @@ if {$both > $max_skew} {
     puts [format "FAIL all/%s/%s/skew: %.3f ns over %.1f ns" $mode $corner $both $max_skew]
     incr failures
 }
+puts "largest leaf fanout: $largest_leaf sinks on $largest_net, at most $max_leaf"
 if {$failures > 0} {
     puts "clock tree check: $failures failures"
     exit 1

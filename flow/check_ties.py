@@ -22,6 +22,8 @@ halo = float(settings["MACRO_HALO"])
 # from the nearest row, so its tie gets the halo on top.
 allowance = 15.0
 tie_masters = {settings[name].split()[0] for name in ("TIE_LO", "TIE_HI")}
+pair_distance = 10.0
+spare_pattern = re.compile(r"spare_\d+_\d+_[a-z]+\d+")
 
 tech = Tech()
 design = Design(tech)
@@ -64,27 +66,82 @@ def centre(box):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-# TIE NETS
-ties = [inst for inst in block.getInsts() if inst.getMaster().getName() in tie_masters]
-counts = {name: 0 for name in sorted(tie_masters)}
-fanout_problems = []
-distance_problems = []
-unit_problems = []
-buffer_problems = []
-largest_fanout = 0
-farthest = {"cell": 0.0, "macro pin": 0.0, "port": 0.0}
-loads_total = 0
-for tie in ties:
-    counts[tie.getMaster().getName()] += 1
+def spare(iterm):
+    return spare_pattern.fullmatch(iterm.getInst().getName()) is not None
+
+
+def tie_loads(tie):
     output = next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal())
     net = output.getNet()
     loads = [] if net is None else [iterm for iterm in net.getITerms() if iterm.getInst().getId() != tie.getId()]
     ports = [] if net is None else list(net.getBTerms())
+    return loads, ports
+
+
+# SPARE CELLS
+# A tie that an ECO has taken off its spares keeps its place beside them, so an
+# unloaded tie within the sharing reach of a spare cell counts as a spare tie.
+reach = (distance_limit + allowance) * dbu
+spare_boxes = [inst.getBBox() for inst in block.getInsts() if spare_pattern.fullmatch(inst.getName())]
+
+
+def beside_spares(tie):
+    x, y = centre(tie.getBBox())
+    for box in spare_boxes:
+        dx = max(box.xMin() - x, 0, x - box.xMax())
+        dy = max(box.yMin() - y, 0, y - box.yMax())
+        if dx + dy <= reach:
+            return True
+    return False
+
+
+# TIE NETS
+ties = [inst for inst in block.getInsts() if inst.getMaster().getName() in tie_masters]
+revision_ties = [tie for tie in ties if "rev_tie" in tie.getName()]
+revision_ids = {tie.getId() for tie in revision_ties}
+counts = {name: 0 for name in sorted(tie_masters)}
+fanout_problems = []
+unloaded_problems = []
+distance_problems = []
+unit_problems = []
+buffer_problems = []
+mixed_problems = []
+largest_fanout = 0
+farthest = {"cell": 0.0, "macro pin": 0.0, "port": 0.0}
+loads_total = 0
+spare_ties = 0
+spare_loads = 0
+spare_repeaters = 0
+spare_unloaded = 0
+for tie in ties:
+    counts[tie.getMaster().getName()] += 1
+    loads, ports = tie_loads(tie)
     fanout = len(loads) + len(ports)
     loads_total += fanout
     largest_fanout = max(largest_fanout, fanout)
-    if fanout == 0 or fanout > fanout_limit:
+    if fanout > fanout_limit:
         fanout_problems.append(f"{tie.getName()} drives {fanout} loads")
+
+    # The revision pairs stay out of sharing and are judged as pairs below.
+    if tie.getId() in revision_ids:
+        for iterm in loads:
+            if repeater(iterm.getInst()):
+                buffer_problems.append(
+                    f"{tie.getName()} drives {iterm.getInst().getName()} ({iterm.getInst().getMaster().getName()})"
+                )
+        continue
+
+    spares = [iterm for iterm in loads if spare(iterm)]
+    if spares and len(spares) < fanout:
+        mixed_problems.append(f"{tie.getName()} drives {len(spares)} spare inputs and {fanout - len(spares)} other loads")
+    spare_tie = (fanout > 0 and len(spares) == fanout) or (fanout == 0 and beside_spares(tie))
+    if spare_tie:
+        spare_ties += 1
+        spare_loads += fanout
+        spare_repeaters += sum(1 for iterm in loads if repeater(iterm.getInst()))
+        spare_unloaded += fanout == 0
+    elif fanout == 0:
+        unloaded_problems.append(f"{tie.getName()} drives no load")
 
     if not tie.isPlaced():
         distance_problems.append(f"{tie.getName()} is not placed")
@@ -114,14 +171,44 @@ for tie in ties:
         unit_problems.append(f"{tie.getName()} drives loads in {', '.join(units)}")
 
     for iterm in loads:
-        if repeater(iterm.getInst()):
+        if repeater(iterm.getInst()) and not spare(iterm):
             buffer_problems.append(
                 f"{tie.getName()} drives {iterm.getInst().getName()} ({iterm.getInst().getMaster().getName()})"
             )
 
+# REVISION PAIRS
+# One tie of each bit's pair drives the bit and its twin beside it is left
+# unloaded, so that a metal-only ECO can swap the two.
+pairs = {}
+for tie in revision_ties:
+    bit = re.sub(r"(?i)(?<![a-z0-9])(hi|lo|high|low)(?![a-z0-9])", "", tie.getName())
+    pairs.setdefault(bit, []).append(tie)
+revision_problems = []
+bad_pairs = set()
+for bit, members in sorted(pairs.items()):
+    names = " and ".join(sorted(tie.getName() for tie in members))
+    problems = []
+    masters = sorted(tie.getMaster().getName() for tie in members)
+    loaded = [tie for tie in members if sum(map(len, tie_loads(tie))) > 0]
+    if len(members) != 2 or masters[0] == masters[1]:
+        problems.append("not one tie-high and one tie-low")
+    elif len(loaded) != 1:
+        problems.append(f"{len(loaded)} loaded ties, exactly one expected")
+    if not all(tie.isPlaced() for tie in members):
+        problems.append("not placed")
+    elif len(members) == 2:
+        (x1, y1), (x2, y2) = (centre(tie.getBBox()) for tie in members)
+        distance = (abs(x1 - x2) + abs(y1 - y2)) / dbu
+        if distance > pair_distance:
+            problems.append(f"{distance:.1f} um apart")
+    if problems:
+        bad_pairs.add(bit)
+        revision_problems.append(f"{names}: {', '.join(problems)}")
+
 tally = ", ".join(f"{count} {name}" for name, count in counts.items())
 verdict("count", ["no tie cells found"] if not ties else [], f"{len(ties)} tie cells ({tally}) drive {loads_total} loads")
 verdict("fanout", fanout_problems, f"largest fanout {largest_fanout}, bound {fanout_limit}")
+verdict("unloaded", unloaded_problems, f"{len(unloaded_problems)} ties drive no load outside the spares and revision pairs")
 distance_summary = (
     f"farthest load {farthest['cell']:.1f} um on a cell, {farthest['macro pin']:.1f} um on a macro pin, "
     f"{farthest['port']:.1f} um on a port"
@@ -140,6 +227,18 @@ else:
         f"and the {halo:.1f} um halo for macro pins and ports",
     )
 verdict("units", unit_problems, f"{len(unit_problems)} tie nets with loads in more than one unit")
-verdict("buffers", buffer_problems, f"{len(buffer_problems)} loads of a tie are buffers or inverters")
+verdict("buffers", buffer_problems, f"{len(buffer_problems)} loads of a tie outside the spares are buffers or inverters")
+verdict(
+    "spares",
+    mixed_problems,
+    f"{spare_ties} spare ties drive {spare_loads} spare inputs ({spare_repeaters} on inverters and buffers), "
+    f"{spare_unloaded} spare ties unloaded, {len(mixed_problems)} ties mix spare and other loads",
+)
+verdict(
+    "revision",
+    revision_problems,
+    f"{len(pairs) - len(bad_pairs)} of {len(pairs)} revision pairs "
+    f"with one loaded tie and its twin unloaded within {pair_distance:.0f} um",
+)
 
 sys.exit(1 if failures else 0)

@@ -97,7 +97,7 @@ def split(nodes, span):
 
 
 def grow(nodes, limit):
-    # Bottom-up clusters of at most eight loads, each driven from its centroid.
+    # Bottom-up clusters of at most max_fanout loads, each driven from its centroid.
     # The span allowed to a cluster triples at each level, and a load left alone
     # in its cluster rises to the next level without a buffer.
     level = 0

@@ -38,25 +38,40 @@ proc tied_off {net} {
 
 # Stop where an endpoint is left unconstrained or a clock is missing. Until the
 # chains are stitched, the scan data and enable pins of the swapped flops hang
-# open, so those two pins alone are set aside and counted. check_setup leaves
-# out output ports, so each of those needs a timed path too, unless it is tied.
+# open, so those two pins alone are set aside and counted. The spare flops'
+# clock pins are tied low until an ECO wires one to a leaf, so those are set
+# aside and counted too. check_setup leaves out output ports, so each of those
+# needs a timed path too, unless it is tied.
 proc check_constraints {report stitched} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     set text [utl::teeStringEnd]
+    set block [ord::get_db_block]
     set kept {}
     set scan_pins 0
+    set spare_clocks 0
+    set section ""
     foreach line [split $text "\n"] {
+        if {[regexp {^Warning: There (?:is|are) \d+ (.*)$} $line -> section]} {
+            if {[string match unconstrained* $section] || [string match unclocked* $section]} continue
+        }
         if {!$stitched && [regexp {^\s+\S+/(SCD|SCE)$} $line]} {
             incr scan_pins
             continue
         }
-        if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+        if {[string match unclocked* $section] && [regexp {^\s+(spare_\S*_flop\d+)/CLK$} $line -> name]} {
+            set flop [$block findInst $name]
+            if {$flop ne "NULL" && [[$flop getMaster] getName] eq "sg13g2_sdfrbpq_1"
+                && [tied_off [[$flop findITerm CLK] getNet]]} {
+                incr spare_clocks
+                continue
+            }
+        }
         if {[string trim $line] ne ""} { lappend kept $line }
     }
     set constants 0
     foreach port [all_outputs] {
-        if {[tied_off [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]]} {
+        if {[tied_off [[$block findBTerm [get_full_name $port]] getNet]]} {
             incr constants
             continue
         }
@@ -66,9 +81,11 @@ proc check_constraints {report stitched} {
     }
     set channel [open $report w]
     puts $channel "scan pins set aside before stitching: $scan_pins"
+    puts $channel "spare flop clock pins set aside: $spare_clocks"
     puts $channel "outputs tied to a constant: $constants"
     puts $channel [join $kept "\n"]
     close $channel
+    puts "spare flop clock pins set aside: $spare_clocks"
     if {[llength $kept] > 0} { utl::error FLW 3 "check_setup found [llength $kept] problems, see $report" }
 }
 

@@ -8,8 +8,8 @@ from openroad import Design, Tech
 
 build = os.environ["BUILD"]
 reports = os.environ["REPORTS"]
-utilization = float(os.environ["CORE_UTILIZATION"])
-aspect_ratio = float(os.environ["ASPECT_RATIO"])
+core_width = float(os.environ["CORE_WIDTH"])
+core_height = float(os.environ["CORE_HEIGHT"])
 margin = float(os.environ["CORE_MARGIN"])
 halo = float(os.environ["MACRO_HALO"])
 pin_channel = float(os.environ["PIN_CHANNEL"])
@@ -58,11 +58,12 @@ if len(set(found.values())) != len(found) or len(macros) != len(found):
     sys.exit(f"floorplan: {len(macros)} macros in the netlist, {len(set(found.values()))} placed by role")
 
 # OUTLINE
+# The core is release 1.1's, fixed by number, so that the pins, the macro
+# places and the abstract stay those of 1.1 whatever the netlist's area.
 cell_area = odb.dbDoubleProperty.find(block, "synth_cell_area_um2").getValue()
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu**2
-core_area = (cell_area + macro_area) / utilization
-core_height = snap(math.sqrt(core_area / aspect_ratio), row_height, math.ceil)
-core_width = snap(core_height * aspect_ratio, site_width, math.ceil)
+if abs(snap(core_height, row_height) - core_height) > 1e-6 or abs(snap(core_width, site_width) - core_width) > 1e-6:
+    sys.exit(f"floorplan: core {core_width} x {core_height} um is off the row and site grid")
 core_x0 = snap(margin, site_width, math.ceil)
 core_y0 = snap(margin, row_height, math.ceil)
 core_x1 = core_x0 + core_width
@@ -73,9 +74,7 @@ die_height = core_y1 + core_y0
 derivation = [
     f"synthesized standard-cell area  {cell_area:12.1f} um2",
     f"macro area ({len(macros)} SRAMs)          {macro_area:12.1f} um2",
-    f"core area at {utilization:.0%} utilization   {core_area:12.1f} um2",
-    f"core height sqrt(area / {aspect_ratio})    {core_height:12.2f} um ({core_height / row_height:.0f} rows)",
-    f"core width {aspect_ratio} x height         {core_width:12.2f} um",
+    f"core (fixed)                    {core_width:.2f} x {core_height:.2f} um ({core_height / row_height:.0f} rows)",
     f"starting utilization            {(cell_area + macro_area) / (core_width * core_height):12.4f}",
     f"die                             {die_width:.2f} x {die_height:.2f} um",
 ]

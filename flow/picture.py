@@ -1,4 +1,5 @@
 import os
+import re
 import struct
 import zlib
 
@@ -16,6 +17,30 @@ box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
 view.resize(width, height)
 view.zoom_fit()
+
+# SPARE CLUSTERS
+# Each cluster is framed by a square of 60 um about the centre of its cells,
+# read from the placed components of the DEF.
+clusters = {}
+if "def_file" in globals() and def_file:
+    units = 1000.0
+    with open(def_file) as design:
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"\s*- (spare_\d+_\d+)_[a-z]+\d+ \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                clusters.setdefault(match.group(1), []).append((int(match.group(2)) / units, int(match.group(3)) / units))
+markers = []
+for points in clusters.values():
+    x = sum(point[0] for point in points) / len(points) + 7.0
+    y = sum(point[1] for point in points) / len(points) + 1.9
+    marker = pya.Marker(view)
+    marker.set(pya.DBox(x - 30, y - 30, x + 30, y + 30))
+    marker.color = 0x00FFFF
+    marker.frame_color = 0x00FFFF
+    marker.line_width = 3
+    markers.append(marker)
 view.save_image(png, width, height)
 
 # The picture names its generator in a PNG text chunk.
@@ -25,4 +50,4 @@ with open(png, "rb") as image:
     data = image.read()
 with open(png, "wb") as image:
     image.write(data[:33] + chunk + data[33:])
-print(f"flow/picture.py wrote {png} ({width} x {height}) from {gds}")
+print(f"flow/picture.py wrote {png} ({width} x {height}) from {gds}, {len(clusters)} spare clusters framed")

@@ -11,17 +11,44 @@ unset_case_analysis [get_ports scan_en]
 set_cell_limits
 
 # TIE CELLS
+# The revision pairs stay as drawn in the RTL, one tie of each pair unloaded.
+set revision_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {rev_tie_(hi|lo)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend revision_ties $inst
+    }
+}
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) {*}$::env(GPL_ARGS)
 
+# REVISION PAIRS
+# The unloaded tie of each pair goes beside its twin, which the placer put
+# next to the read multiplexer.
+foreach inst $revision_ties {
+    if {![regexp {^(.*rev_tie_)(hi|lo)$} [$inst getName] -> stem kind]} continue
+    set pin [expr {$kind eq "hi" ? [lindex $::env(TIE_HI) 1] : [lindex $::env(TIE_LO) 1]}]
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} continue
+    set twin [[ord::get_db_block] findInst ${stem}[expr {$kind eq "hi" ? "lo" : "hi"}]]
+    lassign [$inst getLocation] x y
+    $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $twin setPlacementStatus PLACED
+}
+
 # SCAN CHAINS
 if {$::env(SCAN_STITCHED)} { source flow/scan_stitch.tcl }
 
+# SPARE CELLS
+# After the chains, so that no spare joins one, and before the ties are
+# shared, so that the spares' inputs get shared ties of their own.
+source flow/spares.tcl
+
 # SHARED TIE CELLS
 source flow/share_ties.tcl
+lock_spares
 check_constraints $reports/4_check_setup.txt $::env(SCAN_STITCHED)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

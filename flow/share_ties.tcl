@@ -9,6 +9,7 @@ set reach [expr {round($distance_limit * $dbu)}]
 # The input stages of a lane sit in the core's generate loop, outside the
 # lane's own hierarchy, and still belong to that lane.
 proc tie_unit {name} {
+    if {[string match spare_* $name]} { return spare }
     if {[regexp {^u_core/g_lane\\?\[(\d+)\\?\]} $name -> lane]} { return "lane $lane" }
     set end [string last / $name]
     if {$end < 0} { return top }
@@ -129,6 +130,7 @@ foreach setting {TIE_LO TIE_HI} {
     set kept 0
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
+        if {[regexp {rev_tie_(hi|lo)$} [$inst getName]]} continue
         lappend ties $inst
         set net [[$inst findITerm $pin_name] getNet]
         if {$net eq "NULL"} continue

@@ -95,6 +95,7 @@ module wfc_axil
   logic        register_region;
   logic        table_region;
   logic [31:0] register_value;
+  logic [7:0]  revision;                        // ID bits 7:0, from the tie pairs
   logic [19:0] write_value;
   logic        delay_in_range;
   logic        write_allowed;
@@ -176,10 +177,22 @@ module wfc_axil
   assign register_region = (request_word[13:4] == 10'd0) & (request_word[3:0] <= HIT_DROPS_WORD);
   assign table_region    = (request_word[13:10] == 4'b0100) | request_word[13];
 
+  // REVISION
+  // Each bit has its own kept pair of tie cells with the bit's net on one of
+  // them, so that a metal-only change can move it to the other.
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    logic high;
+    logic low;
+
+    (* keep *) sg13g2_tiehi rev_tie_hi (.L_HI(high));
+    (* keep *) sg13g2_tielo rev_tie_lo (.L_LO(low));
+    assign revision[index] = BLOCK_ID[index] ? high : low;
+  end
+
   // REGISTER READ
   always_comb begin
     case (request_word[3:0])
-      ID_WORD:            register_value = BLOCK_ID;
+      ID_WORD:            register_value = {BLOCK_ID[31:8], revision};
       LANE_ENABLE_WORD:   register_value = {24'd0, cfg_lane_enable};
       GRID_PERIOD_WORD:   register_value = {12'd0, cfg_grid_period};
       GRID_OFFSET_WORD:   register_value = {12'd0, cfg_grid_offset};

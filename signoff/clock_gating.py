@@ -13,6 +13,7 @@ parser.add_argument("--max-depth", type=int, default=2)
 arguments = parser.parse_args()
 
 FLOP = re.compile(r"sg13g2_s?df\w+")
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop\d+")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 PASS = re.compile(r"sg13g2_(buf|inv)_\d+")
 CLOCK_PORTS = {"clk", "aclk"}
@@ -63,7 +64,19 @@ def trace(net):
     return result
 
 
-flops = [inst for inst in block.getInsts() if FLOP.fullmatch(inst.getMaster().getName())]
+# The spare flops' clocks are tied low, so they are counted apart. A spare
+# flop that an ECO has wired to a clock leaf counts with the rest.
+flops = []
+spares = []
+for inst in block.getInsts():
+    if not FLOP.fullmatch(inst.getMaster().getName()):
+        continue
+    if SPARE_FLOP.fullmatch(inst.getName()) and trace(inst.findITerm("CLK").getNet())[0] not in CLOCK_PORTS:
+        spares.append(inst)
+    else:
+        flops.append(inst)
+spares_in_use = sum(1 for inst in flops if SPARE_FLOP.fullmatch(inst.getName()))
+
 depths = Counter()
 roots = Counter()
 ungated = defaultdict(int)
@@ -86,6 +99,7 @@ gates = sum(1 for inst in block.getInsts() if GATE.fullmatch(inst.getMaster().ge
 
 say(f"database {Path(arguments.database).resolve()}")
 say(f"flops {total}, clock gates {gates}")
+say(f"spare flops: {len(spares)} without a clock, counted apart; {spares_in_use} in use, counted with the rest")
 say(f"behind a clock gate {gated} ({share:.2f}%, at least {arguments.min_share:.0f}% required)")
 say("")
 say("gates between port and flop")
@@ -119,7 +133,7 @@ for key, text in failures:
 verdict = "FAIL" if failures else "PASS"
 say(f"clock_gating: {verdict} {share:.2f}% of {total} flops behind clock gates, {depths[0]} ungated, "
     f"{sum(count for depth, count in depths.items() if depth > arguments.max_depth)} behind more than "
-    f"{arguments.max_depth} gates")
+    f"{arguments.max_depth} gates; spare flops: {len(spares)}, counted apart")
 report = Path(arguments.report)
 report.parent.mkdir(parents=True, exist_ok=True)
 report.write_text("\n".join(lines) + "\n")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Usage: signoff/run_all.sh   (make signoff: release 1.1 from RTL to GDS and its sign-off, ECO 1 on its
-# database, the ECO's views and sign-off, and the own checks on the ECO's layout)
+# Usage: signoff/run_all.sh   (make signoff: release 2.0 from RTL to GDS, its views and sign-off, and the
+# own checks on its final layout)
 # The sign-off command runs on SIGNOFF_CORES cores (default 8) beside the views
 # and the own checks, which read the same final database.
 set -uo pipefail
@@ -34,52 +34,47 @@ step() {
   result "$name" $? $((SECONDS - start))
 }
 
-# RELEASE 1.1
+# RELEASE 2.0
 step gds make gds
 
-# Sign-off of release 1.1 in the background; --record writes its rows of
-# runs/signoff.csv.
+# Sign-off in the background; --record writes its rows of runs/signoff.csv.
 signoff_start=$SECONDS
 signoff run signoff/wfc.toml --record -j "$SIGNOFF_CORES" --out build/signoff/wfc >"$LOGS/signoff.log" 2>&1 &
 signoff_pid=$!
 
-# The ECO starts from 1.1's final database and the sign-off extraction of it
-# that make view_files leaves in the views' parasitics folder.
+# VIEWS AND OWN CHECKS OF THE FINAL LAYOUT
+# The views' SPEF is the sign-off command's extraction, made in a folder of its
+# own; the clock tree, power and segment checks time the layout on it.
+FINAL_DB=build/wfc/6_final.odb
+LEF_1_2_SHA256=c0a09e6d945f97d6de1661545ec7e68182f08d89dc81f01d61ad90a3c6f7b3c2
 step view_files make view_files
+step clock_tree make check_clock_tree
+step top_metal make check_top_metal
+step scan_shift make scan_shift CHECK_DB="$FINAL_DB"
+step clock_gating make clock_gating CHECK_DB="$FINAL_DB"
+step ties_final make check_ties CHECK_TIES_ODB="$FINAL_DB" CHECK_TIES_ARGS=--after-placement
+step spares_final make check_spares CHECK_SPARES_ODB="$FINAL_DB"
+step power_runs make power_runs CHECK_DB="$FINAL_DB" CHECK_SPEF=build/wfc/views/wfc_typ.spef
+step clock_segments make clock_segments
 
-# RELEASE 1.2: ECO 1 ON 1.1's DATABASE
-step eco1 make eco1_synth eco1_gds
-eco1_start=$SECONDS
-signoff run signoff/wfc_eco1.toml --record -j "$SIGNOFF_CORES" --out build/signoff/wfc_eco1 \
-  >"$LOGS/signoff_eco1.log" 2>&1 &
-eco1_pid=$!
+# BAD INPUTS
+# Each own check fails once on its bad copy of the final layout.
+step check_fails make check_fails CHECK_DB="$FINAL_DB" CHECK_SPEF=build/wfc/views/wfc_typ.spef
+step clock_tree_fails make check_clock_tree_fails
+step top_metal_fails make check_top_metal_fails
 
-# VIEWS AND OWN CHECKS OF THE ECO's LAYOUT
-# The targets of release 1.1 with the ECO's build folder; its final database
-# and GDS are not remade there.
-ECO1_DB=build/wfc_eco1/6_final.odb
-eco1_make=(make BUILD=build/wfc_eco1 DESIGN_JSON=build/wfc_eco1/src/design.json
-  -o "$ECO1_DB" -o build/wfc_eco1/6_final.gds SIGNOFF_REPORT=build/signoff/wfc_eco1)
-step eco1_view_files "${eco1_make[@]}" view_files
-step clock_tree "${eco1_make[@]}" check_clock_tree
-step top_metal "${eco1_make[@]}" check_top_metal
-step scan_shift make scan_shift CHECK_DB="$ECO1_DB"
-step clock_gating make clock_gating CHECK_DB="$ECO1_DB"
-step ties_final openroad -exit -no_init -python flow/check_ties.py "$ECO1_DB" --after-placement
-step power_runs make power_runs CHECK_DB="$ECO1_DB" CHECK_SPEF=build/wfc_eco1/views/wfc_typ.spef
-step clock_segments "${eco1_make[@]}" clock_segments
+# ABSTRACT
+# The LEF must equal release 1.2's (R16) byte for byte.
+step lef_equal bash -c "sha256sum build/wfc/views/wfc.lef | grep -q '^$LEF_1_2_SHA256 '"
 
 # REPORTS
-step area_report "${eco1_make[@]}" area_report AREA_STAGES="5_eco 6_final"
-step metal_density "${eco1_make[@]}" metal_density
+step area_report make area_report
+step metal_density make metal_density
 
 wait "$signoff_pid"
 result signoff $? $((SECONDS - signoff_start))
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff.log" | sed 's/^/      /'
-wait "$eco1_pid"
-result signoff_eco1 $? $((SECONDS - eco1_start))
-grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff_eco1.log" | sed 's/^/      /'
-step check_views "${eco1_make[@]}" check_views
+step check_views make check_views
 
 echo "signoff_all: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

@@ -12,6 +12,8 @@ block = design.getBlock()
 
 # Buffers, delay cells and inverters may sit between chain stages after repair.
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\w+")
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop\d+")
+REGISTER = re.compile(r"sg13g2_(s?df|dlh|dll)\w+")
 
 
 # Scan data pins and chain outputs reached from a net, with their polarity
@@ -36,6 +38,7 @@ def loads(net, inverted=False, seen=None):
 
 
 chains = []
+traced = []
 index = 0
 while block.findBTerm(f"scan_in[{index}]") is not None:
     head = block.findBTerm(f"scan_in[{index}]")
@@ -65,11 +68,18 @@ while block.findBTerm(f"scan_in[{index}]") is not None:
         else:
             problem = f"ends after {len(flops)} flops" + (f" at {flops[-1]}" if flops else "")
         break
+    traced.append(flops)
     chains.append({"index": index, "flops": len(flops), "inverted": inverted, "problem": problem,
                    "first": flops[0].replace("\\", "") if flops else "",
                    "last": flops[-1].replace("\\", "") if flops else ""})
     index += 1
 
-scan_flops = sum(1 for inst in block.getInsts() if inst.findITerm("SCD") is not None)
+# The spare flops stay out of the chains and are counted apart.
+scan_flops = [inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+spare_flops = {name for name in scan_flops if SPARE_FLOP.fullmatch(name)}
+chained_spares = sorted(spare_flops & {name for chain in traced for name in chain})
+non_scan = [inst.getName() for inst in block.getInsts()
+            if REGISTER.fullmatch(inst.getMaster().getName()) and inst.findITerm("SCD") is None]
 with open(chains_out, "w") as stream:
-    json.dump({"scan_flops": scan_flops, "chains": chains}, stream, indent=1)
+    json.dump({"scan_flops": len(scan_flops) - len(spare_flops), "spare_flops": len(spare_flops),
+               "chained_spares": chained_spares, "non_scan": non_scan, "chains": chains}, stream, indent=1)

@@ -46,6 +46,8 @@ try:
     binary = verilator_build("scan_shift_tb", sources, build / "obj", build / "build.log")
 except ToolError as error:
     verdict(False, str(error))
+chained_spares = traced["chained_spares"]
+spare_text = f"{len(chained_spares)} in chains ({' '.join(chained_spares)})" if chained_spares else "not in chains"
 plusargs = [f"+length{chain['index']}={chain['flops']}" for chain in chains]
 plusargs += [f"+invert{chain['index']}={int(chain['inverted'])}" for chain in chains]
 log = build / "sim.log"
@@ -68,6 +70,8 @@ with open(report, "a") as stream:
         stream.write(f"{chain['index']:>5} {chain['flops']:>6} {delay:>6}  {chain['first']} .. {chain['last']}"
                      f"{'' if ok else '  FAIL'} {chain['problem']}\n")
     stream.write(f"{sum(chain['flops'] for chain in chains)} of {traced['scan_flops']} scan flops on the chains\n")
+    stream.write(f"registers without scan: {len(traced['non_scan'])} {' '.join(traced['non_scan'][:20])}".rstrip() + "\n")
+    stream.write(f"spare flops: {traced['spare_flops']}, {spare_text}\n")
     stream.write(f"netlist, build and simulation {time.time() - started:.0f} s\n")
 print(report.read_text(), end="")
 
@@ -78,7 +82,12 @@ if len(results) != len(chains) or not {"SCAN PASS", "SCAN FAIL"} & set(lines):
 lengths = " ".join(str(chain["flops"]) for chain in chains)
 if failed or "SCAN PASS" not in lines:
     verdict(False, f"chains {' '.join(map(str, failed))} do not shift; lengths {lengths}")
+if chained_spares:
+    verdict(False, f"spare flops: {traced['spare_flops']}, {spare_text}; lengths {lengths}")
+if traced["non_scan"]:
+    verdict(False, f"{len(traced['non_scan'])} registers are not scan flops; lengths {lengths}")
 chained = sum(chain["flops"] for chain in chains)
 if chained != traced["scan_flops"]:
     verdict(False, f"{traced['scan_flops'] - chained} scan flops are on no chain; lengths {lengths}")
-verdict(True, f"8 chains shift, lengths {lengths}, all {chained} scan flops")
+verdict(True, f"8 chains shift, lengths {lengths}, all {chained} scan flops; "
+              f"spare flops: {traced['spare_flops']}, {spare_text}")

@@ -41,6 +41,8 @@ step check_floorplan make check_floorplan
 step check_floorplan_fails make check_floorplan_fails
 step check_ties make check_ties
 step check_ties_fails make check_ties_fails
+step check_spares make check_spares
+step check_spares_fails make check_spares_fails
 step check_constraints_fail make check_constraints_fail
 step check_views_fails make check_views_fails
 

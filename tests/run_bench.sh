@@ -25,7 +25,8 @@ if [ -n "${BENCH_RTL:-}" ]; then
   RTL=("${RTL[@]/#rtl\//$BENCH_RTL/}")
 fi
 # The kit's clock gate takes its clock from a specify block that Verilator
-# ignores, so a latch model of the same function stands in for it here.
+# ignores, so a latch model of the same function stands in for it here. The
+# revision's tie cells are plain constants.
 mkdir -p "$BUILD"
 cat >"$BUILD/cells.sv" <<'CELLS'
 module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
@@ -34,6 +35,14 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
     if (!CLK)
       enable = GATE | SCE;
   assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_tiehi (output logic L_HI);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (output logic L_LO);
+  assign L_LO = 1'b0;
 endmodule
 CELLS
 KIT_MODELS=(

@@ -25,21 +25,50 @@ for inst in block.getInsts():
 print(f"{moved} lane flops moved onto clk")
 
 # THIRD GATE
-# Put one more gate in front of a flop that already sits behind two.
+# Put one more gate in front of a flop that already sits behind two. On a
+# layout with its clock tree, buffers lie between the gates and the flops.
+def driver_of(net):
+    return next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def gate_above(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        if driver.getMaster().getName() == "sg13g2_slgcp_1":
+            return driver
+        if not driver.getMaster().getName().startswith("sg13g2_buf"):
+            return None
+        net = driver.findITerm("A").getNet()
+    return None
+
+
+def flop_below(net):
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "CLK" and inst.getMaster().getName().startswith("sg13g2_sdf"):
+            return inst
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf"):
+            found = flop_below(inst.findITerm("X").getNet())
+            if found is not None:
+                return found
+    return None
+
+
 master = db.findMaster("sg13g2_slgcp_1")
 for inst in block.getInsts():
-    if inst.getMaster().getName() != "sg13g2_slgcp_1":
+    if inst.getMaster().getName() != "sg13g2_slgcp_1" or gate_above(inst) is None:
         continue
-    upstream = inst.findITerm("CLK").getNet()
-    driver = next((iterm for iterm in upstream.getITerms() if iterm.isOutputSignal()), None)
-    if driver is None or driver.getInst().getMaster().getName() != "sg13g2_slgcp_1":
+    flop = flop_below(inst.findITerm("GCLK").getNet())
+    if flop is None:
         continue
-    loads = inst.findITerm("GCLK").getNet().getITerms()
-    flop = next(iterm.getInst() for iterm in loads
-                if iterm.getMTerm().getName() == "CLK" and iterm.getInst().getMaster().getName().startswith("sg13g2_sdf"))
     extra = odb.dbInst_create(block, master, "bad_third_gate")
     net = odb.dbNet_create(block, "bad_third_clock")
-    extra.findITerm("CLK").connect(inst.findITerm("GCLK").getNet())
+    extra.findITerm("CLK").connect(flop.findITerm("CLK").getNet())
     extra.findITerm("GATE").connect(inst.findITerm("GATE").getNet())
     extra.findITerm("SCE").connect(inst.findITerm("SCE").getNet())
     extra.findITerm("GCLK").connect(net)
@@ -48,5 +77,7 @@ for inst in block.getInsts():
     clock.connect(net)
     print(f"{flop.getName()} now behind a third gate")
     break
+else:
+    sys.exit("no flop behind two gates found")
 
 odb.write_db(db, target)

@@ -35,22 +35,30 @@ rerouted. Only the timing views are new (`build/wfc_eco1/views/`). Setup at
 sign-off is +0.406 ns (1.1: +0.415 ns), hold +0.054 ns (the same), and the
 clock figures lie within 2 ps of 1.1's (`doc/integration.rst`).
 
-In `main`, the RTL, flow and sign-off scripts, constraints, testbench and case
-data are those of 1.1, apart from a correction to the views check
-(`flow/check_view_timing.py`, which no build stage reads); ECO 1 lives in
-`eco/counter_clear` as an RTL patch, a test patch and the script that edits the
-database, and make applies the patches to a copy in `build/wfc_eco1/src`.
+`main` now builds release 2.0, which is not yet signed off: ECO 1 folded into
+the RTL (`rtl/` equals the patched RTL of `c9635d4` byte for byte), a revision
+field in `ID` bits 7:0 driven by eight kept tie pairs, 81 clusters of 14 spare
+cells spread over the standard-cell area (`doc/spares.rst`), clock leaves of at
+most seven sinks, and 1.1's outline, pins and SRAM places fixed by number in the
+floorplan. `make signoff` on `main` builds and signs off 2.0 only; ECO 1's patch,
+edit script and `wfc_eco1` configuration are in `c9635d4`.
 
 Rebuilding each release, from a clean checkout beside this one (so that `lock`
 finds the locked files) and an empty `build/`:
 
-- 1.2: `make signoff` on `main` (`c9635d4` or later). It builds 1.1 on the way.
-- 1.1: `make gds` on `main` rebuilds 1.1's database byte for byte (R15, R16),
-  and `signoff run signoff/wfc.toml` signs it off; or check out `4411513` and
-  run `make signoff` there (R13, record `runs/08_release_1_1_run.rst`).
+- 1.2: check out `c9635d4` and run `make signoff` there (R16). It builds 1.1
+  on the way.
+- 1.1: `make gds` in a checkout of `c9635d4` rebuilds 1.1's database byte for
+  byte (R15, R16), and `signoff run signoff/wfc.toml` signs it off; or check
+  out `4411513` and run `make signoff` there (R13, record
+  `runs/08_release_1_1_run.rst`).
 - 1.0: check out `c49732c` and run `make signoff` there (R9, record
   `runs/06_release_run.rst`). Release 1.0's own `runs/signoff.csv` is that of
   commit `78dd8cb`, which recorded R9.
+
+The locked testbench and case data are now 1.2's, so the sign-off's `lock`
+item fails in the checkouts of 1.0, 1.1 and 1.2, whose benches are the earlier
+ones. Their builds are unchanged.
 
 Release 1.1 kept release 1.0's RTL, outline, pins, port budgets, constraints,
 scan ports and testbench, and its LEF equals 1.0's byte for byte. It changed the
