@@ -180,7 +180,9 @@ foreach setting {TIE_LO TIE_HI} {
                 set name "tie_shared_[incr serial]"
                 incr created
                 set tie [odb::dbInst_create $block $master $name]
-                [$tie findITerm $pin_name] connect [odb::dbNet_create $block $name]
+                # The net is named apart from its cell, since the sign-off's
+                # SPEF reader takes a net that shares a cell's name as unextracted.
+                [$tie findITerm $pin_name] connect [odb::dbNet_create $block ${name}_net]
             }
             dict set keepers $tie 1
             set net [[$tie findITerm $pin_name] getNet]
