@@ -146,7 +146,11 @@ verdict("macro orientation", problems, f"{len(macros)} macros")
 # SCAN CHAINS
 # A chain is traced from scan_in through each flop's SCD to its Q, across any
 # buffers that repair put on the way. Lengths are compared within a clock tree.
-scan_flops = [inst for inst in cells if inst.findITerm("SCE") is not None and inst.findITerm("SCD") is not None]
+# Spare flops stay out of the chains and are counted apart.
+spare_flop = re.compile(r"^spare_\d+_\d+_flop\d+$")
+scan_cells = [inst for inst in cells if inst.findITerm("SCE") is not None and inst.findITerm("SCD") is not None]
+scan_flops = [inst for inst in scan_cells if not spare_flop.match(inst.getName())]
+spare_flops = [inst for inst in scan_cells if spare_flop.match(inst.getName())]
 
 
 def driver_of(net):
@@ -211,6 +215,8 @@ if chains_stitched:
                 members = []
                 break
             members.append(flops[0])
+            if spare_flop.match(flops[0].getName()):
+                problems.append(f"chain {index} holds the spare flop {flops[0].getName()}")
             if len(members) > len(scan_flops):
                 problems.append(f"chain {index} loops")
                 break
@@ -233,7 +239,7 @@ if chains_stitched:
     if sum(length for _, _, length in chains) != len(scan_flops):
         problems.append(f"{sum(length for _, _, length in chains)} flops on chains, {len(scan_flops)} scan flops")
     summary = ", ".join(f"{root}: {sorted(lengths)}" for root, lengths in lengths_by_root.items())
-    verdict("scan chains", problems, f"{len(chains)} chains ({summary})")
+    verdict("scan chains", problems, f"{len(chains)} chains ({summary}), {len(spare_flops)} spare flops apart")
 else:
     plain = [inst.getName() for inst in cells if re.match(r"sg13g2_dfrbp", inst.getMaster().getName())]
     problems = [f"{name} is not a scan flop" for name in plain]
