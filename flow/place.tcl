@@ -67,8 +67,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -max_pas
 report_worst_slack -max -digits 3
 
 # DETAILED PLACEMENT
+# The revision pairs are fixed once legal, so that the later stages' legalizers
+# can't part a pair.
 detailed_placement
 optimize_mirroring
+foreach inst $revision_ties { $inst setPlacementStatus FIRM }
 check_placement -verbose
 check_supply_pins
 estimate_parasitics -placement
