@@ -10,7 +10,11 @@ export ECO_ROUNDS := 2
 # With 0.05 ns, R11 ended at 0.198 ns; the same two rounds with 0.35 ns on R11's
 # routed database read 0.374 ns at sign-off.
 export ECO_SETUP_MARGIN := 0.35
-export ECO_HOLD_MARGIN := 0.05
+# Input delays count from one reference register in this two-corner session,
+# whose fast-corner latency read 0.064 ns later than sign-off's own (R18:
+# 1.041 against 0.977 ns), so scan_in[0] kept 0.064 ns here and 0.0007 ns at
+# sign-off. 0.1 ns holds port paths above that difference.
+export ECO_HOLD_MARGIN := 0.1
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_MACRO_OUT_BUFFER := sg13g2_buf_4
