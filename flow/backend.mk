@@ -105,7 +105,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	@tail -8 $(LOGS)/6_gds.log
 
 picture: $(BUILD)/6_final.gds
-	$(KLAYOUT) -zz -rd gds=$< -rd png=doc/layout.png -r flow/picture.py
+	$(KLAYOUT) -zz -rd gds=$< -rd def_file=$(BUILD)/6_final.def -rd png=doc/layout.png -r flow/picture.py
 
 # CHECKS
 # One session for each mode and corner. Every session runs, and the target

@@ -89,6 +89,7 @@ proc sta_name {iterm} {
 # Each sink keeps its path as a list of {instance input-pin} from the port down.
 set sinks {}
 set cells [dict create]
+set diodes 0
 foreach port {clk aclk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "clock_segments: no port $port" }
@@ -99,6 +100,11 @@ foreach port {clk aclk} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            # An antenna diode on a tree net is a load of that net, not a sink.
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+                continue
+            }
             set kind [cell_kind $inst $port]
             if {$kind eq "sink"} {
                 set name [string map {\\ {}} [sta_name $iterm]]
@@ -508,6 +514,7 @@ if {$corner ne "typ"} {
 }
 
 # OUTPUT
+lappend lines "Antenna diodes on the tree's nets, counted as wire loads: $diodes" ""
 file mkdir [file dirname $output]
 set channel [open $output w]
 puts $channel [join $lines "\n"]
