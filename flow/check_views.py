@@ -230,6 +230,7 @@ for mode in arguments.modes:
     check = f"sdc {mode}"
     path = view(f"{design}_{mode}.sdc")
     problems = []
+    spare_clocks = []
     if not os.path.isfile(path):
         verdict(check, [f"{path} is missing"], "cannot be judged")
         continue
@@ -256,11 +257,20 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
         problems.append("OpenSTA did not finish: " + " | ".join(text.strip().splitlines()[-3:]))
     else:
         read = text[text.index("SDC_BEGIN") + len("SDC_BEGIN"):].splitlines()
-        problems += [line.strip() for line in read
-                     if line.strip() and not re.match(r"(CLOCKS \d+|VIEWS_DONE)$", line.strip())]
+        lines = [line.strip() for line in read
+                 if line.strip() and not re.match(r"(CLOCKS \d+|VIEWS_DONE)$", line.strip())]
+        # Spare flops have their clock tied low until a metal-only change uses
+        # one; only they may be unclocked.
+        spare_clocks = [line for line in lines if re.match(r"spare_\d+_\d+_flop\d+/CLK$", line)]
+        lines = [line for line in lines if line not in spare_clocks]
+        heading = re.compile(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$")
+        lines = [line for line in lines
+                 if not (heading.match(line) and int(heading.match(line).group(1)) == len(spare_clocks))]
+        problems += lines
         if clocks.group(1) == "0":
             problems.append("no clock is created")
-    verdict(check, problems, f"{clocks.group(1) if clocks else 'no'} clocks, {len(problems)} problems")
+    verdict(check, problems, f"{clocks.group(1) if clocks else 'no'} clocks, {len(problems)} problems,"
+            f" {len(spare_clocks)} spare flop clock pins set aside")
 
 # SPEF
 # The netlist is linked with the corner's cell libraries, and every driver with a
@@ -292,6 +302,7 @@ foreach line [split $report "\\n"] {{
     if {{$name eq "" || [string match "Found *" $name]}} continue
     set driver [get_pins -quiet $name]
     set nets [expr {{$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}}]
+    set nets [lsearch -all -inline -not -exact $nets NULL]
     set loads 0
     foreach net $nets {{
         foreach pin [get_pins -quiet -of_objects $net] {{
