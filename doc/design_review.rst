@@ -165,17 +165,17 @@ project's flow and check scripts. Rows S1 to S4 are its findings.
      - Each spare flop's clock pin sits on a tie-low net, so OpenSTA lists it as a register with no clock, and the flow's constraint check stops the placement stage. Spares inserted before the scan chains are stitched send the stitching's clock tracing to a tie cell. Spares marked ``dont_touch`` at insertion can't be tied, because tie sharing reconnects them, and get no supply connection, because ``global_connect`` skips them.
      - high
      - The spares are inserted after the chains are stitched and before the ties are shared, and their supplies are connected there. They become ``dont_touch`` once the ties are shared. The constraint check sets the spare flops' clock pins apart, counts them and still fails on any other unclocked register.
-     - CI's placement stage (``make place``, step ``flow_place``) passes with the spares in. ``make check_constraints_fail`` fails on ``tests/cases/unclocked_bad``, in which one functional register's clock is tied low.
+     - CI's placement stage (``make place``, step ``flow_place``) passes with the spares in. ``make check_constraints_fail`` fails on ``tests/cases/unclocked_bad``, in which one functional register's clock is tied low. Both passed in CI on commit 1dacd8c, and the placement stage of R20 set aside the 81 spare flops' clock pins.
    * - S2
      - The tie check fails a tie that drives a one-input, one-output cell, which every cluster's inverters and buffer do (243 spare inputs on 2.0's placement), and a tie with no load, which is one of each revision pair (8 ties). A metal-only ECO that moves spare inputs off a shared tie leaves more unloaded ties, and ``base_layers`` does not allow them to be deleted.
      - high
      - The tie check counts spare inputs and revision pairs apart. A tie whose loads are all spare inputs may drive inverters and buffers and may be left with no load. Each revision pair must have exactly one loaded tie beside the other.
-     - ``make check_ties`` on the placement and the same check on the final layout (``make signoff``, step ``ties_final``) pass. ``make check_ties_fails`` fails on exactly the items listed for ``tests/cases/ties_bad``, among them a functional buffer on a tie and a functional tie with no load.
+     - ``make check_ties`` on the placement and the same check on the final layout (``make signoff``, step ``ties_final``) pass. ``make check_ties_fails`` fails on exactly the items listed for ``tests/cases/ties_bad``, among them a functional buffer on a tie and a functional tie with no load. In R20 the check passed on the final layout (405 spare ties, 8 of 8 revision pairs), after R18 had failed it on a revision pair that a later legalizer parted.
    * - S3
      - A later ECO that needs one more register in a write group hangs a spare flop on that group's clock leaf. With leaves of exactly eight sinks (the kit's fanout limit, which the electrical check holds) a ninth sink fails. A sink added behind another buffer moves by about one pad buffer's delay (0.14 ns), while 1.1's skew of 0.581 ns leaves 19 ps to the 0.6 ns limit.
      - medium
      - The tree builds leaves of at most seven sinks, so any leaf can take one more. The base layout aims at skew of at most 0.55 ns, and the ECO picks a leaf whose delay change keeps skew within 0.6 ns.
-     - ``make check_clock_tree`` on 2.0's final layout reports the largest leaf fanout (at most 7) and the skew. The same check fails on ``tests/cases/clock_fanout_bad``, a leaf given one sink more than the bound (``make check_clock_tree_fails``). A spare flop in use is signed off only by release 2.1.
+     - ``make check_clock_tree`` on 2.0's final layout reports the largest leaf fanout (at most 7) and the skew. The same check fails on ``tests/cases/clock_fanout_bad``, a leaf given one sink more than the bound (``make check_clock_tree_fails``). A spare flop in use is signed off only by release 2.1. R20: largest leaf fanout 7, skew 0.506 ns slow and 0.283 ns fast.
    * - S4
      - The flow's antenna repair inserts diodes, and ECO 1's first route needed four on its new long nets. ``base_layers`` allows no new cell, so a metal-only ECO with nets running up to 200 um to a spare fails either ``frozen`` or the antenna check.
      - medium

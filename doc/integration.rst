@@ -98,6 +98,43 @@ check on the views' SPEF in both modes, its sign-off ``clocks`` check for the
 means, and its ``make power_runs``. Release 1.0's figures (R9: latest sink
 2.670 / 1.237 ns, skew 0.516 / 0.300 ns) are in ``runs/06_release_run.rst``.
 
+Release 2.0 keeps release 1.1's outline, LEF, pins, port budgets and
+constraints, and is laid out anew: the RTL holds ECO 1 and the revision field,
+spare cells sit in the standard-cell area, and the clock tree is built anew
+with leaves of at most seven sinks. Its LEF equals release 1.2's byte for byte
+(R20's own check ``lef_equal``). Every clock figure moved, so a chip rebalances
+to R20's, the release run of 2.0 (``runs/10_release_2_0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R20, release 2.0)
+     - Slow
+     - Fast
+   * - Latest clock sink, ``core_clk`` / ``axil_clk``
+     - 2.569 / 2.579 ns
+     - 1.209 / 1.062 ns
+   * - Earliest clock sink, ``core_clk`` / ``axil_clk``
+     - 2.073 / 2.336 ns
+     - 0.925 / 0.957 ns
+   * - Skew across both trees
+     - 0.506 ns
+     - 0.283 ns
+   * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
+     - 2.280 / 2.378 ns
+     - 1.029 / 0.976 ns
+
+Power at the typical corner in R20: full load 48.446 mW (standard cells
+35.754 mW, clock network 11.843 mW), idle 2.198 mW (standard cells 2.193 mW,
+clock network 1.957 mW), two lanes 17.748 mW; with the SRAM accesses counted
+63.477, 2.198 and 23.185 mW (``make power_runs``). The spare cells add their
+leakage only. At the typical corner the sign-off's ``clocks`` check gives mean
+arrivals at the port registers of 1.483 ns (``core_clk``) and 1.474 ns
+(``axil_clk``). Sources: R20's clock tree check on the views' SPEF in both
+modes, its sign-off ``clocks`` check for the means, and its ``make
+power_runs``. On R20's views ``check_views`` passes at every corner: 730 port
+figures each, held against 855, 862 and 848 port paths.
+
 Views
 -----
 

@@ -108,6 +108,12 @@ clusters and 1,134 spare cells.
    * - All
      - 81
 
+On R20's final layout (release 2.0) every one of 61,943 placed logic cells lies
+within 200 um of a cluster's centre; the farthest is 195.4 um away
+(``u_core/u_hit_path/place18497`` from cluster 8_11). The spare cells take
+0.0144 mm2, 1.2% of the 1.1901 mm2 of placed standard cells, and 405 tie cells
+serve their 2,349 inputs.
+
 Names
 -----
 

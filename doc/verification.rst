@@ -173,6 +173,23 @@ goals), and with ``--release`` on the same build
 (SIGNOFF PASS, 31 checks passed, the record 20 of 20); and ran the own checks
 of 1.1 on the ECO's layout.
 
+Release 2.0 (commit cda0eaa) was judged by R20, ``make signoff`` of commit 90498b7
+from a clean checkout and an empty build folder (``runs/10_release_2_0.rst``). It ran the
+sign-off command on the final layout with ``--record``, and with ``--release``
+on the same build, and the own checks of 1.1 with those that the spare cells
+and the revision field brought: the clock tree check with the largest leaf
+fanout, ``check_ties`` with the spare and revision items, ``check_spares`` on
+the final layout, the scan and gating checks with the spare flops counted apart,
+each own check's bad inputs on the final layout (scan shift, clock gating, power
+runs, clock tree with the leaf fanout case, TopMetal2), and the LEF's SHA-256
+against release 1.2's. The clock segment report and ``check_views`` failed in
+R20 on the spare cells and on an antenna diode on a clock net; both scripts
+were fixed (commits b9351f2 and cda0eaa) and both steps rerun on R20's build,
+where they pass. CI, not the release run, runs the unit benches, the
+four-state simulation, the isolation mutants and the placement-stage checks
+with their bad inputs (``check_spares_fails``, ``check_ties_fails``,
+``check_constraints_fail``).
+
 What did not run on R9 or R13: ``tests/xprop``, the isolation mutants and the
 views' negative cases run in CI (``make ci``), on the same RTL and scripts, not as
 part of the release run. The unit benches ran in neither. R16 ran none of

@@ -170,3 +170,39 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.161 (61,252 cells)
      - ``09_release_1_2.rst``
+   * - R17: release 2.0's first build (fold, revision field, 81 spare clusters, leaves of at most 7 sinks), ``make gds`` of the working checkout committed as ``275a890``; sign-off without bench, coverage, mutants, DRC, LVS and record
+     - GDS; 23 sign-off checks pass; the ECO stage's extraction read 243 spare tie nets named like their cells as unextracted; CI failed ``check_floorplan`` on the spare flops
+     - +0.439 (sign-off)
+     - 0 (sign-off)
+     - +0.0007 (sign-off)
+     - 0
+     - not run
+     - 1.19
+     - ``10_release_2_0.rst``
+   * - R18: ``make signoff`` of ``ac59d70`` from a clean checkout and an empty build folder
+     - ``make signoff``: SIGNOFF PASS (29 checks); own check ``ties_final`` FAIL (revision pair 0 parted by 15.2 um); hold +0.0007 ns on a port path that the flow read at +0.064 ns
+     - +0.439 (sign-off)
+     - 0 (sign-off)
+     - +0.0007 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.188
+     - ``10_release_2_0.rst``
+   * - R19: ``make signoff`` of ``aa2bea2``, stopped in its placement stage for the hold margin of R18
+     - placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``10_release_2_0.rst``
+   * - R20: release 2.0; ``make signoff`` of ``90498b7`` from a clean checkout and an empty build folder, two own checks rerun on its build after fixes to their scripts (``cda0eaa``)
+     - ``make signoff``: SIGNOFF PASS (29 checks, record written); own checks pass after the reruns; ``--release`` running at this commit
+     - +0.353 (sign-off)
+     - 0 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.190 (63,229 cells)
+     - ``10_release_2_0.rst``
