@@ -284,6 +284,12 @@ The two failed steps:
 Neither script is an input of a build stage, so ``cda0eaa`` builds the same
 layout as ``90498b7``.
 
+``signoff run signoff/wfc.toml --release`` on the same build, after the
+``--record`` run, on 14 threads (DRC 1,101 s)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -427,12 +433,23 @@ R20 (release 2.0).
      - equal to 1.2's
    * - Sign-off
      - ``wfc_eco1`` SIGNOFF PASS (30), ``--release`` PASS (31)
-     - ``wfc`` SIGNOFF PASS (29), ``--release`` running at this commit
+     - ``wfc`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30)
 
 Setup lost 0.053 ns against 1.2 and keeps 0.053 ns above the release's 0.3 ns
 bar; the worst path is the same clock gate enable. Two-lane power rose by 0.38
 points: leaves of at most seven sinks take 2,666 tree buffers and a full-load
 clock network of 11.843 mW (1.2: 10.454 mW).
+
+CI
+~~
+
+CI (``.ci/run`` with an empty HOME on a clone under ``/var/cache``) passed 17 of
+17 steps on ``1dacd8c`` in 14 minutes. On ``cda0eaa`` it failed
+``check_ties_fails``: the bad copy's script moved a revision tie, which the
+placement now fixes, and OpenDB refused the move (``ODB-0359 Attempt to change
+the origin of FIRM instance``). The script now sets the tie PLACED before it
+moves it, and on R20's placement the check fails on exactly its seven listed
+items again.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -198,7 +198,7 @@ before the clock tree.
      - 
      - ``10_release_2_0.rst``
    * - R20: release 2.0; ``make signoff`` of ``90498b7`` from a clean checkout and an empty build folder, two own checks rerun on its build after fixes to their scripts (``cda0eaa``)
-     - ``make signoff``: SIGNOFF PASS (29 checks, record written); own checks pass after the reruns; ``--release`` running at this commit
+     - ``make signoff``: SIGNOFF PASS (29 checks, record written); own checks pass after the reruns; ``--release`` SIGNOFF PASS (30 checks, record 20 of 20)
      - +0.353 (sign-off)
      - 0 (sign-off)
      - +0.059 (sign-off)

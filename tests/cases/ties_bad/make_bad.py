@@ -28,8 +28,8 @@ def centre(inst):
 
 def place_at(inst, x, y):
     master = inst.getMaster()
-    inst.setLocation(x - master.getWidth() // 2, y - master.getHeight() // 2)
     inst.setPlacementStatus("PLACED")
+    inst.setLocation(x - master.getWidth() // 2, y - master.getHeight() // 2)
 
 
 def spare(inst):

@@ -14,7 +14,7 @@ AXI4-Streams. Software loads the five table SRAMs and the registers over AXI4-Li
 `90498b7` from a clean checkout and an empty build folder. It gives SIGNOFF PASS
 for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not
 applicable), and `signoff run signoff/wfc.toml --release` on the same build
-was still running when this commit was made (its result, when it lands, is in `runs/10_release_2_0.rst`). Of the 18 steps of `make signoff`, 16 passed, among them the own
+passes (30 checks passed, the record 20 of 20). Of the 18 steps of `make signoff`, 16 passed, among them the own
 checks on the final layout: insertion, skew and leaf fanout in both modes at
 both corners, clock gating, scan shift through the eight chains, TopMetal2, tie
 cells, spare cells, the three power runs, each check's bad inputs, and the LEF
@@ -110,7 +110,7 @@ every figure of this table set against release 1.2's (R16), is
 | Pins | ADC and event west, streams east, AXI4-Lite north | release 1.1's pins; held by `flow/check_floorplan.py` in CI | CI |
 | Full scan | eight chains, every functional register | 8 chains (173 on `aclk`, 1,264 and 1,265 on `clk`), 9,026 flops, shift simulation passes on the final netlist | R20 |
 | DRC and LVS | clean | KLayout DRC with the kit's decks (862 rules): no marker (metal density not judged, no fill in the block); LVS passes (11 of 11) | R20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable); `--release` on the same build: running at this commit | R20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `wfc` (29 checks passed; frozen, rebuilt, levels, faults and record not applicable); `--release` on the same build: SIGNOFF PASS, 30 checks passed, the record 20 of 20 | R20 |
 
 The power figures come from `make power_runs` on the final netlist at the
 typical corner, with the sign-off command's typical SPEF of the final layout;
@@ -179,7 +179,7 @@ isolation checks with their two mutants (`tests/isolation_fails.sh`), the
 four-state simulation, the nine unit benches (`tests/unit/run_all.sh`), the flow
 through placement, `signoff run --early` on the placed database, the floorplan,
 tie-cell, spare-cell, constraint and supply checks with their negative cases, and
-the views check's negative cases (17 steps, 14 minutes for `1dacd8c` with an empty HOME on this machine).
+the views check's negative cases (17 steps, about 15 minutes with an empty HOME on this machine).
 
 Stages: `make synth`, `floorplan`, `pdn`, `place` (with the spare grid and
 clusters), `cts`, `grt`, `route`, `eco` (rounds of repair on the sign-off
