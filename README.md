@@ -82,8 +82,8 @@ placed cells in 1.1601 mm2 (70,407 in 1.2398 mm2); 1,154 hold buffers (2,797).
 
 ## Targets and results
 
-Figures from the runs in `runs/index.rst`. R20 is `make signoff` of `cda0eaa`,
-release 2.0, from a clean checkout and an empty build folder; its record, with
+Figures from the runs in `runs/index.rst`. R20 is `make signoff` of `90498b7`
+(release 2.0 is `cda0eaa`, which builds the same layout) from a clean checkout and an empty build folder; its record, with
 every figure of this table set against release 1.2's (R16), is
 `runs/10_release_2_0.rst`.
 
@@ -129,7 +129,7 @@ Open in release 2.0, with no target of the specification missed:
   specification's 40% holds.
 - Hold at the fast corner is judged by the sign-off alone. The flow's two-corner
   session reads input port paths up to 0.064 ns better than sign-off (R18), so
-  the ECO stage repairs hold to 0.1 ns; sign-off's worst hold is +0.060 ns.
+  the ECO stage repairs hold to 0.1 ns; sign-off's worst hold is +0.059 ns.
 - Release 2.1, the first metal-only ECO on 2.0's database, has not been made.
   The spare flop's use on a clock leaf, the jumper-only antenna repair and a
   spare diode moved onto a net are therefore not yet shown by a sign-off run.
