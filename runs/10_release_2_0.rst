@@ -449,7 +449,7 @@ CI (``.ci/run`` with an empty HOME on a clone under ``/var/cache``) passed 17 of
 placement now fixes, and OpenDB refused the move (``ODB-0359 Attempt to change
 the origin of FIRM instance``). The script now sets the tie PLACED before it
 moves it, and on R20's placement the check fails on exactly its seven listed
-items again.
+items again. CI then passed 17 of 17 steps on ``4e40095`` in 15 minutes.
 
 What was not run
 ~~~~~~~~~~~~~~~~
