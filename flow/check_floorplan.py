@@ -9,7 +9,8 @@ database = sys.argv[1]
 settings_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.mk")
 settings = dict(re.findall(r"^export (\w+) := (.*)$", open(settings_file).read(), re.M))
 core_size = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
-utilization_limit = float(settings["CORE_UTILIZATION_MAX"])
+utilization_target = float(settings["CORE_UTILIZATION"])
+utilization_tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
 halo = float(settings["MACRO_HALO"])
 chains_expected = int(settings["SCAN_CHAINS"])
 chains_stitched = settings["SCAN_STITCHED"] == "1"
@@ -51,10 +52,10 @@ else:
     problems = []
     if max(abs(size[0] - core_size[0]), abs(size[1] - core_size[1])) > 1e-3:
         problems.append(f"core {size[0]:.2f} x {size[1]:.2f} um is not the fixed {core_size[0]} x {core_size[1]} um")
-    if starting > utilization_limit:
-        problems.append(f"starting utilization {starting:.4f} is above {utilization_limit}")
+    if abs(starting - utilization_target) > utilization_tolerance:
+        problems.append(f"starting utilization {starting:.4f} is outside {utilization_target} +- {utilization_tolerance}")
     verdict("utilization", problems,
-            f"core {size[0]:.2f} x {size[1]:.2f} um, starting {starting:.4f} (at most {utilization_limit}),"
+            f"core {size[0]:.2f} x {size[1]:.2f} um, starting {starting:.4f} (target {utilization_target} +- {utilization_tolerance}),"
             f" now {(cell_area + macro_area) / core_area:.4f} with {len(cells)} cells")
 
 # KEEP-OUTS

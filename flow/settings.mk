@@ -29,13 +29,18 @@ SYNTH_SETTINGS := CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF TIE_HI TIE_LO DONT
 # Release 1.1's core, derived there at 53% utilization and an aspect ratio of 1.6.
 export CORE_WIDTH := 2806.56
 export CORE_HEIGHT := 1753.92
-export CORE_UTILIZATION_MAX := 0.56
 export CORE_MARGIN := 10.0
 export MACRO_HALO := 40.0
 export PIN_CHANNEL := 120.0
 export SCAN_CHAINS := 8
 export DONT_USE_PLACE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-FLOORPLAN_SETTINGS := CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION_MAX CORE_MARGIN MACRO_HALO PIN_CHANNEL SCAN_CHAINS DONT_USE_PLACE
+FLOORPLAN_SETTINGS := CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL SCAN_CHAINS DONT_USE_PLACE
+
+# FLOORPLAN CHECK
+# The specification's starting utilization, which only flow/check_floorplan.py
+# reads; the tolerance allows for rounding the core to whole rows and sites.
+export CORE_UTILIZATION := 0.53
+export CORE_UTILIZATION_TOLERANCE := 0.005
 
 # POWER GRID
 export RAIL_WIDTH := 0.44

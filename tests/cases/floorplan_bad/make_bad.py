@@ -12,9 +12,13 @@ db = tech.getDB()
 dbu = block.getDbUnitsPerMicron()
 
 # UTILIZATION
-# Claim a fifth more synthesized area than the outline was sized for.
+# Claim the synthesized area that puts the fixed core's starting utilization at
+# 54.5%, 1.5 points above the target.
 area = odb.dbDoubleProperty.find(block, "synth_cell_area_um2")
-area.setValue(area.getValue() * 1.2)
+core = block.getCoreArea()
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for inst in block.getInsts() if inst.getMaster().isBlock()) / dbu**2
+area.setValue(0.545 * core.dx() * core.dy() / dbu**2 - macro_area)
 
 # KEEP-OUTS
 # Move one standard cell next to the width table.

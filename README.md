@@ -98,7 +98,7 @@ every figure of this table set against release 1.2's (R16), is
 | Write latency, set to event buffer | at most 14 cycles | 12 cycles, measured at the ports | R20 (bench) |
 | Throughput | one set per cycle | 1,000 sets per 1,000 offered | R20 (bench) |
 | Operand isolation | multiplier inputs of disabled lanes and divider inputs between hits hold still | no change in any testbench run; both mutants caught by `tests/isolation_fails.sh` | CI |
-| Outline | release 1.1's: core 2,806.56 x 1,753.92 um, die at most 5,021,951 um2 | the same core and die (2,826.72 x 1,776.60 um); starting utilization 52.87% with 2.0's synthesized area (0.879 mm2) | R20 |
+| Outline | 1.6:1 at 53% starting utilization | core 2,806.56 x 1,753.92 um (1.60:1), die 2,826.72 x 1,776.60 um; starting utilization 52.87% with 2.0's synthesized area (0.879 mm2); `flow/check_floorplan.py` holds it to 53% +- 0.5% on this core in CI | R20 |
 | Abstract | LEF equal to release 1.2's | byte for byte (SHA-256 `c0a09e6d...`, own check `lef_equal`) | R20 |
 | Size | about 32,000 placed cells (estimate) | 51,410 synthesized, 63,229 placed and routed (no fill), 1,134 of them spare cells | R20 |
 | Spare cells | clusters within 200 um of every placed cell | 81 clusters of 14 cells, largest distance 195.4 um, all fixed, `dont_touch` and tied | R20 |
