@@ -206,3 +206,12 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.190 (63,229 cells)
      - ``10_release_2_0.rst``
+   * - R21: rebuild of release 2.0; ``make signoff`` of ``adee35a`` (floorplan check held to 53% +- 0.5%) from a clean checkout and an empty build folder
+     - ``make signoff``: 18 of 18 steps, SIGNOFF PASS (29 checks, record written, equal to R20's 18 figures); ``--release`` against R20's record SIGNOFF PASS (30 checks, record 20 of 20); placement equal to 4 of 5 other placements of the same inputs
+     - +0.353 (sign-off)
+     - 0 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean
+     - 1.190 (63,229 cells)
+     - ``11_rebuild_2_0.rst``

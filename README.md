@@ -44,7 +44,9 @@ every figure is set against 1.2's in the record.
 Rebuilding each release, from a clean checkout beside this one (so that `lock`
 finds the locked files) and an empty `build/`:
 
-- 2.0: `make signoff` on `main` (`cda0eaa` or later).
+- 2.0: `make signoff` on `main` (`cda0eaa` or later). R21 did so on `adee35a`:
+  SIGNOFF PASS, and `--release` against R20's `runs/signoff.csv` passes with
+  the record 20 of 20 (`runs/11_rebuild_2_0.rst`).
 - 1.2: check out `c9635d4` and run `make signoff` there (R16). It builds 1.1
   on the way.
 - 1.1: `make gds` in a checkout of `c9635d4` rebuilds 1.1's database byte for
@@ -133,6 +135,10 @@ Open in release 2.0, with no target of the specification missed:
 - Release 2.1, the first metal-only ECO on 2.0's database, has not been made.
   The spare flop's use on a clock leaf, the jumper-only antenna repair and a
   spare diode moved onto a net are therefore not yet shown by a sign-off run.
+- The placement stage does not always give the same database for the same
+  inputs: in one of six placements of release 2.0, `optimize_mirroring`
+  mirrored one cell fewer (HPWL 0.9 um apart; `runs/11_rebuild_2_0.rst`). A
+  rebuild may therefore differ from R20 in that cell's orientation.
 - The ECO stage's antenna repair put three diodes on clock tree nets in R20
   (none in 1.1 or 1.2). Sign-off's antenna and timing checks pass with them; the
   clock segment report counts them as wire loads.
