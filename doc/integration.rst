@@ -9,131 +9,22 @@ the north. The ports and registers are specified in the interface note, and the
 floorplan and clocking in the plan. These notes give what the chip needs to place,
 connect, time and fill the block.
 
-Measured figures come from the run named beside them. R7 is ``make signoff`` from a
-clean checkout of commit 309aaef. R7b is ``make signoff`` of commit 67f9aa9, whose
-ECO stage also buffers the SRAM inputs, with its build folder seeded from R7 through
-detailed routing. R7b therefore has R7's pins, LEF, clock tree and scan chains.
-R9, the release run, is ``make signoff`` of commit c49732c from a clean checkout
-and an empty build folder. Its ``6_final.odb`` equals R7b's byte for byte (SHA-256
-b10c13e9196b1876...), its routed database before the ECO equals R7's, and its GDS
-differs from R7b's only in the records' time stamps, so every figure below that
-names R7 or R7b holds for R9; the figures that R9's own reports were read for
-say so. In each run the final layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views
-are in ``build/wfc/views/``, and the sign-off report is
-``build/signoff/wfc/report.json``. Every measured figure stands once, in one of the
-tables below, so that a later run replaces it there. Limits that come from the
-specification carry no run.
+Measured figures are those of release 2.0, which the README names, and each names
+its run. R20, the release run, is ``make signoff`` of commit 90498b7 from a clean
+checkout and an empty build folder (``runs/10_release_2_0.rst``). R21, a rebuild of
+release 2.0, is ``make signoff`` of commit adee35a from a clean checkout and an
+empty build folder (``runs/11_rebuild_2_0.rst``). Its 18 recorded sign-off figures,
+its clock tree check, scan chains and power runs read the same as R20's; the
+port-register spreads, the split of the two-lane power, the metal densities and the
+LVS port count, which R20's record does not hold, are R21's. In each run the final
+layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views are in
+``build/wfc/views/``, and the sign-off report is ``build/signoff/wfc/report.json``.
+Every measured figure stands once, in one of the tables below, so that a later run
+replaces it there. Limits that come from the specification carry no run.
 
-Release 1.1 keeps this outline, LEF and these pins, port budgets and
-constraints, and changes the clock tree inside; its LEF equals release 1.0's
-byte for byte. R13, its release run, is ``make signoff`` of commit 4411513 from
-a clean checkout and an empty build folder; it gives the figures that a chip
-rebalances to. Where a figure below names R7, R7b or R9 and the table here gives
-another, the table holds for 1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (R13, release 1.1)
-     - Slow
-     - Fast
-   * - Latest clock sink, ``core_clk`` / ``axil_clk``
-     - 2.482 / 2.280 ns
-     - 1.161 / 0.961 ns
-   * - Earliest clock sink, ``core_clk`` / ``axil_clk``
-     - 1.900 / 1.948 ns
-     - 0.840 / 0.820 ns
-   * - Skew across both trees
-     - 0.581 ns
-     - 0.340 ns
-   * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
-     - 2.187 / 2.045 ns
-     - 1.000 / 0.867 ns
-
-At the typical corner the sign-off's ``clocks`` check gives mean arrivals at the
-port registers of 1.433 ns (``core_clk``) and 1.285 ns (``axil_clk``) in R13; the
-project's clock tree check measures the latest and earliest sinks at the slow and
-fast corners only, so the table has no typical column.
-
-Release 1.2 (ECO 1) changes nothing at the pins. Its LEF equals
-release 1.1's byte for byte, and its ports, pin shapes, pin order, outline and
-clock tree cells are those of 1.1 (the sign-off's ``frozen`` check). Only the
-timing views are new: they were written from the ECO's final layout by the same
-targets, into ``build/wfc_eco1/views/`` of commit c9635d4 (from release 2.0 on,
-``make view_files`` writes them into ``build/wfc/views/``). R15 and R16
-(``runs/09_release_1_2.rst``) are ``make signoff`` of the ECO; both made the same
-final database, byte for byte, and R16 is the release run. On its layout every
-clock figure lies within 2 ps of 1.1's above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (R15 and R16, ECO layout)
-     - Slow
-     - Fast
-   * - Latest clock sink, ``core_clk`` / ``axil_clk``
-     - 2.483 / 2.280 ns
-     - 1.161 / 0.961 ns
-   * - Earliest clock sink, ``core_clk`` / ``axil_clk``
-     - 1.902 / 1.947 ns
-     - 0.840 / 0.820 ns
-   * - Skew across both trees
-     - 0.581 ns
-     - 0.341 ns
-   * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
-     - 2.188 / 2.046 ns
-     - 1.000 / 0.867 ns
-
-Power at the typical corner in R15 and R16 on the ECO's layout: full load 47.078 mW
-(standard cells 34.385 mW, clock network 10.454 mW), idle 2.137 mW (standard cells
-2.132 mW, clock network 1.896 mW), two lanes 17.071 mW; with the SRAM accesses
-counted 62.108, 2.137 and 22.507 mW (``make power_runs``).
-
-Power at the typical corner in R13, with the sign-off command's typical SPEF:
-full load 47.068 mW (standard cells 34.375 mW, of it clock network 10.450 mW),
-idle 2.130 mW (standard cells 2.124 mW, clock network 1.893 mW), two lanes
-17.063 mW; with the SRAM accesses counted 62.098, 2.130 and 22.499 mW. The shift
-mode reads the same clock figures on ``scan_clk``. Sources: R13's clock tree
-check on the views' SPEF in both modes, its sign-off ``clocks`` check for the
-means, and its ``make power_runs``. Release 1.0's figures (R9: latest sink
-2.670 / 1.237 ns, skew 0.516 / 0.300 ns) are in ``runs/06_release_run.rst``.
-
-Release 2.0 keeps release 1.1's outline, LEF, pins, port budgets and
-constraints, and is laid out anew: the RTL holds ECO 1 and the revision field,
-spare cells sit in the standard-cell area, and the clock tree is built anew
-with leaves of at most seven sinks. Its LEF equals release 1.2's byte for byte
-(R20's own check ``lef_equal``). Every clock figure moved, so a chip rebalances
-to R20's, the release run of 2.0 (``runs/10_release_2_0.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (R20, release 2.0)
-     - Slow
-     - Fast
-   * - Latest clock sink, ``core_clk`` / ``axil_clk``
-     - 2.569 / 2.579 ns
-     - 1.209 / 1.062 ns
-   * - Earliest clock sink, ``core_clk`` / ``axil_clk``
-     - 2.073 / 2.336 ns
-     - 0.925 / 0.957 ns
-   * - Skew across both trees
-     - 0.506 ns
-     - 0.283 ns
-   * - Mean arrival at the port registers, ``core_clk`` / ``axil_clk``
-     - 2.280 / 2.378 ns
-     - 1.029 / 0.976 ns
-
-Power at the typical corner in R20: full load 48.446 mW (standard cells
-35.754 mW, clock network 11.843 mW), idle 2.198 mW (standard cells 2.193 mW,
-clock network 1.957 mW), two lanes 17.748 mW; with the SRAM accesses counted
-63.477, 2.198 and 23.185 mW (``make power_runs``). The spare cells add their
-leakage only. At the typical corner the sign-off's ``clocks`` check gives mean
-arrivals at the port registers of 1.483 ns (``core_clk``) and 1.474 ns
-(``axil_clk``). Sources: R20's clock tree check on the views' SPEF in both
-modes, its sign-off ``clocks`` check for the means, and its ``make
-power_runs``. On R20's views ``check_views`` passes at every corner: 730 port
-figures each, held against 855, 862 and 848 port paths.
+The block's LEF equals that of the earlier releases byte for byte (R20's own
+check ``lef_equal``); the layout inside, the clock tree and every measured figure
+are release 2.0's.
 
 Views
 -----
@@ -166,14 +57,12 @@ hierarchy divider. Each Liberty model is written in a session with its corner
 alone loaded, so the fast model carries fast clock-to-output delays, and its
 ``comment`` holds the database's SHA-256. The models are timed with the
 standard-cell Liberty that the sign-off command reads (revision 0.1.3, the flow
-platform's copy of the kit's views), which from release 1.1 the flow's own steps
-read too. The kit's revision 0.1.4, which release 1.0's flow read, puts port paths
-up to 0.1 ns apart at the slow corner. The models
-carry no clock uncertainty, derate or port driver: their clock edge is at the
+platform's copy of the kit's views), which the flow's own steps read too. The
+models carry no clock uncertainty, derate or port driver: their clock edge is at the
 block's clock port, and the chip adds its own drivers, derate and uncertainty.
 Their clock-to-output delay is the late arrival only, so a chip hold check at the
-outputs reads up to 0.08 ns optimistic at the fast corner (R6b's models against
-R6b's sign-off). The SDC files source nothing and name no build path.
+outputs reads optimistic at the fast corner (by how much was not measured on
+release 2.0's views). The SDC files source nothing and name no build path.
 
 Beside each model, ``wfc_CORNER_ports.tsv`` lists every port's worst setup and
 hold slack with the SDC's drivers, as the sign-off command times them, with the
@@ -187,16 +76,13 @@ than 0.05 ns, and the table's own worst path, where the report lists it, must
 read the same within 0.05 ns. The report keeps only the worst path into each
 endpoint, so it alone cannot give a port's worst figure: ``evt_start``'s worst
 hold path at the fast corner ends at a register whose worst path starts at
-another register. Comparing with the report alone, R7's and R7b's models failed
-on that figure (model 0.627 ns, report 0.484 and 0.488 ns from a lesser path). It
-also checks the LEF's layers and the SDC files, and fails on models and tables of
-another database (``tests/cases/views_other_db`` and ``views_other_db_table``).
-On R9's views it passes at every corner: 730 port figures each, held against 880
-(slow), 879 (typical) and 861 (fast) port paths of R9's sign-off report, the
-closest 0.026 ns inside its limit (``s_axil_wdata[30]`` setup, slow). On R13's
-views (release 1.1) it passes at every corner: 730 port figures each, held
-against 878, 865 and 839 port paths, the closest 0.025 ns inside its limit
-(``m_axis_wave_tdata[52]`` output setup, slow).
+another register. It also checks the LEF's layers and the SDC files, and fails on
+models and tables of another database (``tests/cases/views_other_db`` and
+``views_other_db_table``).
+On R20's views it passes at every corner: 730 port figures each, held against
+855 (slow), 862 (typical) and 848 (fast) port paths of R20's sign-off
+report; on R21's views it passes on the same counts, the closest
+0.029 ns inside its limit (``s_axil_awaddr[9]`` setup, slow).
 
 Pins
 ----
@@ -204,7 +90,7 @@ Pins
 Signal pins are 0.2 x 0.8 um and end on the die edge. The west and east pins lie in
 the middle band between the macro rows, the north pins in the channel between T0
 and T1, and the south pins in the channel between T2 and T3. Positions are the pin
-centres along the edge, measured from the die's south-west corner, in R7's LEF.
+centres along the edge, measured from the die's south-west corner, in R20's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +161,7 @@ centres along the edge, measured from the die's south-west corner, in R7's LEF.
      - 76 straps
      - see Power
 
-The block's 379 ports are these 377 signal pins and the two supplies (R7's LVS
+The block's 379 ports are these 377 signal pins and the two supplies (R21's LVS
 compared 379 ports). The AXI4-Lite port has no ``awprot`` or ``arprot``.
 
 Port budgets
@@ -361,8 +247,7 @@ clock tree check times the tree on the sign-off command's SPEF of the same corne
 so the check and the sign-off read the same wires. The check is held to the
 insertion limit and gives each sink's late arrival, with the SDC's 5% late derate.
 The sign-off gives the mean arrival at the port registers, and that mean is the
-figure to balance against. Note that the two are not the same measure: at both
-corners the ``axil_clk`` mean lies below the check's earliest ``axil_clk`` sink.
+figure to balance against. The two are not the same measure.
 
 .. list-table::
    :header-rows: 1
@@ -377,26 +262,26 @@ corners the ``axil_clk`` mean lies below the check's earliest ``axil_clk`` sink.
      - Port-register spread (ns)
    * - ``core_clk``
      - slow
-     - 8,866
-     - 2.154
-     - 2.670
-     - 0.516
-     - 2.299 (374 registers)
-     - 0.199
+     - 8,867
+     - 2.073
+     - 2.569
+     - 0.496
+     - 2.280 (372 registers)
+     - 0.204
    * - ``axil_clk``
      - slow
      - 173
-     - 2.368
-     - 2.537
-     - 0.170
-     - 2.303 (89 registers)
-     - 0.073
+     - 2.336
+     - 2.579
+     - 0.243
+     - 2.378 (89 registers)
+     - 0.154
    * - both
      - slow
-     - 9,039
-     - 2.154
-     - 2.670
-     - 0.516
+     - 9,040
+     - 2.073
+     - 2.579
+     - 0.506
      -
      -
    * - ``core_clk``
@@ -405,48 +290,49 @@ corners the ``axil_clk`` mean lies below the check's earliest ``axil_clk`` sink.
      -
      -
      -
-     - 1.487
-     - 0.156
+     - 1.483
+     - 0.155
    * - ``axil_clk``
      - typical
      - not measured
      -
      -
      -
-     - 1.449
-     - 0.053
+     - 1.474
+     - 0.099
    * - ``core_clk``
      - fast
-     - 8,866
-     - 0.938
-     - 1.237
-     - 0.300
-     - 1.019
-     - 0.124
+     - 8,867
+     - 0.925
+     - 1.209
+     - 0.283
+     - 1.029
+     - 0.129
    * - ``axil_clk``
      - fast
      - 173
-     - 0.999
-     - 1.083
-     - 0.084
+     - 0.957
+     - 1.062
+     - 0.105
      - 0.976
-     - 0.037
+     - 0.065
    * - both
      - fast
-     - 9,039
-     - 0.938
-     - 1.237
-     - 0.300
+     - 9,040
+     - 0.925
+     - 1.209
+     - 0.283
      -
      -
 
-Sources: sinks, earliest, latest and skew are R7b's clock tree check
+Sources: sinks, earliest, latest and skew are R20's clock tree check
 (``flow/check_clock_tree.tcl`` on ``6_final.odb``, functional mode), which reads the
 views' ``wfc_slow.spef`` and ``wfc_fast.spef``, the sign-off command's extraction of
 the final layout at each corner. The shift mode reads the same figures on
-``scan_clk``. The means and spreads at the port registers are R7's sign-off
-(``clocks`` check, ``clock_arrival_*`` figures). R7b's tree is R7's, and R7's own
-clock tree check differs from R7b's by at most 0.002 ns.
+``scan_clk``. The 81 spare flops have their clock pins tied low and are no sinks. The means at the port
+registers are R20's sign-off (``clocks`` check, ``clock_arrival_*`` figures); the
+spreads are R21's, from the same check (``port_skew`` items), whose means equal
+R20's.
 
 Resets
 ------
@@ -473,9 +359,9 @@ reset acts only while its clock runs.
    * - Reset alone
      - Effect seen by the chip
    * - ``rst_n``
-     - Both streams hold ``tvalid`` low, and a waveform drain cut by the reset ends without ``tlast``. The event, counters and event number are cleared, the tables and event buffer keep their contents. The AXI4-Lite side keeps its registers and answers a transfer in flight with SLVERR.
+     - Both streams hold ``tvalid`` low, and a waveform drain cut by the reset ends without ``tlast``. The event, counters, event number and interval error are cleared, the tables and event buffer keep their contents. The AXI4-Lite side keeps its registers and answers a transfer in flight with SLVERR.
    * - ``aresetn``
-     - The AXI4-Lite handshake outputs are low and the registers return to their reset values. An event in progress goes on.
+     - The AXI4-Lite handshake outputs are low. The configuration registers return to their reset values. ``STATUS``, ``EVENT_INFO`` and ``HIT_DROPS``, which the core holds, keep their values. An event in progress goes on.
 
 ``rst_n`` is also the packetizer's reset, so a packet cut by a core reset is discarded
 there. The chip must therefore bring the same ``rst_n`` to both blocks. The full
@@ -498,17 +384,16 @@ leaves its clock tree. The tester shifts at 25 MHz with the same scan clock on
    * - 0
      - ``aclk``
      - 173
-   * - 1, 3, 5
+   * - 1, 4
      - ``clk``
      - 1,264 each
-   * - 2, 4, 6, 7
+   * - 2, 3, 5, 6, 7
      - ``clk``
      - 1,265 each
 
-Source: R7's ``signoff/scan_chains.py`` on ``6_final.odb`` (9,025 scan flops), and the
-shift simulation through every chain on the final netlist passed. R7b's final
-netlist gives the same chains, and its shift simulation passed too. A full load takes
-1,265 shift cycles.
+Source: R20's shift simulation through every chain on the final netlist
+(``make checks``, ``scan_shift``), which traced these lengths and all 9,026 scan
+flops. The 81 spare flops are on no chain. A full load takes 1,265 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +441,7 @@ changed, and the IR analysis is run again.
 Every TopMetal2 line over the block belongs to the chip: straps, rings and any wire.
 Where one of two lines is wider than 5 um and they run side by side for over 50 um,
 they must be at least 5 um apart (the kit's TM2.bR). The grid above leaves 65 um
-between its straps. The block draws nothing on TopMetal2 or TopVia2 (R7b,
+between its straps. The block draws nothing on TopMetal2 or TopVia2 (R20,
 ``flow/check_top_metal.py`` on the database and the GDS).
 
 The specification allows a static drop of 3% per rail, and the drops of the block and
@@ -572,15 +457,15 @@ grid, TopVia2 and the package, as the table shows.
      - Share of 3%
      - Left to the chip
    * - VDD
-     - 0.719 mV (0.060%)
-     - 2.0%
-     - 2.940% (35.3 mV at 1.2 V)
+     - 0.91 mV (0.076%)
+     - 2.5%
+     - 2.924% (35.1 mV at 1.2 V)
    * - VSS
-     - 1.041 mV (0.087%)
-     - 2.9%
-     - 2.913% (35.0 mV at 1.2 V)
+     - 1.26 mV (0.105%)
+     - 3.5%
+     - 2.895% (34.7 mV at 1.2 V)
 
-Source: R7's sign-off (``ir`` check), static, with ideal supplies at the 894
+Source: R20's sign-off (``ir`` check), static, with ideal supplies at the 894
 crossings.
 
 The three power figures are for the chip's supply planning. The macros column is the
@@ -598,29 +483,31 @@ energy instead.
      - Macros (mW)
      - Total, SRAM accesses counted (mW)
    * - full load (``workload``)
-     - 47.344
-     - 34.652
-     - 10.407
+     - 48.446
+     - 35.754
+     - 11.843
      - 12.693
-     - 62.375
+     - 63.477
    * - idle
-     - 2.634
-     - 2.629
-     - 2.397
+     - 2.198
+     - 2.193
+     - 1.957
      - 0.005
-     - 2.634
+     - 2.198
    * - two lanes (``twolane``)
-     - 17.434
-     - 14.697
-     - 5.762
+     - 17.748
+     - 15.011
+     - 6.172
      - 2.738
-     - 22.871
+     - 23.185
 
-Source: R7b's ``make power_runs`` on the final netlist at the typical corner
-(1.2 V, 25 C), with the views' typical SPEF and each run's gate-level activity. That
-SPEF is the sign-off command's own extraction of the final layout. Every figure that
-includes the SRAMs rests on their typical-only abstract Liberty views and is an
-estimate. On the same workload window R7's sign-off reads 47.1 mW (``power`` check).
+Source: R20's ``make power_runs`` on the final netlist at the typical corner (1.2 V,
+25 C), with the views' typical SPEF and each run's gate-level activity; the split of
+the two-lane run into standard cells, clock and macros is R21's, whose totals equal
+R20's. That SPEF is the sign-off command's own extraction of the final layout. Every
+figure that includes the SRAMs rests on their typical-only abstract Liberty views
+and is an estimate. The spare cells add their leakage only. On the same workload
+window R20's sign-off reads 48.2 mW (``power`` check).
 
 Fill and density
 ----------------
@@ -639,7 +526,7 @@ On its own the block is below the global minimum on every layer and below the wi
 minimum on Metal1 to Metal5, so fill over it is required, not optional. The western
 middle band, where the lanes sit between the macro rows, is the sparsest window on
 most layers. Fill adds coupling capacitance that the views' SPEF and Liberty do not
-contain, and the block's slow-corner setup slack is 0.478 ns (R7's sign-off), so the
+contain, and the block's slow-corner setup slack is +0.353 ns (R20's sign-off), so the
 chip must time the block with its fill extracted.
 
 .. list-table::
@@ -652,43 +539,43 @@ chip must time the block with its fill extracted.
      - Densest 800 um window
      - Sparsest window at (um)
    * - Metal1
-     - 1.346
-     - 26.8%
-     - 20.3%
-     - 30.6%
+     - 1.338
+     - 26.7%
+     - 20.2%
+     - 30.0%
      - x 0 to 800, y 400 to 1,200
    * - Metal2
-     - 0.871
-     - 17.3%
-     - 5.5%
+     - 0.872
+     - 17.4%
+     - 5.7%
      - 20.2%
      - x 0 to 800, y 400 to 1,200
    * - Metal3
-     - 1.045
-     - 20.8%
+     - 1.051
+     - 20.9%
      - 8.7%
-     - 24.6%
+     - 25.0%
      - x 0 to 800, y 400 to 1,200
    * - Metal4
-     - 0.963
-     - 19.2%
-     - 4.0%
-     - 24.0%
+     - 0.970
+     - 19.3%
+     - 4.6%
+     - 24.1%
      - x 1,200 to 2,000, y 400 to 1,200
    * - Metal5
      - 0.472
      - 9.4%
-     - 4.1%
-     - 12.1%
+     - 3.8%
+     - 12.7%
      - x 0 to 800, y 400 to 1,200
    * - TopMetal1
-     - 0.685
-     - 13.6%
+     - 0.680
+     - 13.5%
      - 13.1%
-     - 15.9%
+     - 15.3%
      - x 1,600 to 2,400, y 977 to 1,777
 
-Source: ``make metal_density`` on R7b's ``6_final.gds``, which holds the standard
+Source: ``make metal_density`` on R21's ``6_final.gds``, which holds the standard
 cells' and the SRAMs' own layouts. Each layer is its drawing, filler and slit
 datatypes combined as in the kit's density deck, over the die of 5.022 mm2. The 28
 windows step by 400 um from the south-west corner, with a last row and column on the

@@ -215,12 +215,13 @@ event. Valid sets outside an event are ignored.
 The block is busy from the cycle after an accepted ``evt_start`` through the cycle
 after the handshake of waveform beat 2,047, and takes ``evt_start`` again from the
 second cycle after that handshake. An ``evt_start`` while busy is ignored and counts
-in ``IGNORED_STARTS``. The block is acquiring from the accepted ``evt_start``
-until the table read of set 1,023 has been launched.
+in ``IGNORED_STARTS``. Acquiring (``STATUS`` bit 1) rises at the ``clk`` edge that
+accepts ``evt_start`` and falls at the edge that takes set 1,023.
 
 The configuration registers ``LANE_ENABLE``, ``GRID_PERIOD``, ``GRID_OFFSET``, ``CFD``
-and ``CFD_THRESHOLD`` are sampled in the cycle of the accepted ``evt_start``. A write
-that changes a register on or after that ``aclk`` edge takes effect at the next event.
+and ``CFD_THRESHOLD`` are sampled in the cycle of the accepted ``evt_start``. A
+register write takes effect at A1. An ``evt_start`` accepted at A1 or earlier uses
+the old value, and one accepted later uses the new value.
 
 Waveform stream
 ---------------
@@ -270,7 +271,7 @@ crossing that finds its lane's pending register full is dropped and counts in
 ``HIT_DROPS``. With no drop, every crossing of the event leaves exactly once. Hits
 leave as they are found, during acquisition and after it, independently of the
 waveform drain. The hit stream follows the same handshake rules as the waveform
-stream. The hit FIFO holds 16 records.
+stream. The hit FIFO holds 16 records, and the stream's output register one more.
 
 AXI4-Lite
 ---------
@@ -279,10 +280,14 @@ The front end serves one transfer at a time. It raises ``awready`` and ``wready`
 together for one cycle once both ``awvalid`` and ``wvalid`` are high, and
 ``arready`` for one cycle when ``arvalid`` is high. When a write and a read are both
 waiting in the same cycle the write is taken first, so a read of the same address
-returns the written data. From release 1.2 the two counter registers are the
-exception: a read of ``EVENT_INFO`` or ``HIT_DROPS`` taken after a write to it returns
-the counter, not the written data. No new transfer is taken while a response waits for its
-handshake. Responses hold while ``bvalid`` or ``rvalid`` is high.
+returns the written data. The two counter registers are the exception: a read of
+``EVENT_INFO`` or ``HIT_DROPS`` taken after a write to it returns the counter, not the
+written data. No new transfer is taken while a response waits for its handshake.
+Responses hold while ``bvalid`` or ``rvalid`` is high.
+
+A0 is the ``aclk`` edge at which a transfer's address, and for a write its data, is
+taken. A1 is the next ``aclk`` edge, at which ``bvalid`` or ``rvalid`` rises. e1 is the
+``clk`` edge one ``clk`` period after A0.
 
 Address map
 ~~~~~~~~~~~
@@ -355,12 +360,12 @@ Registers
      - bit 0 busy, bit 1 acquiring (both read-only), bit 8 interval error (sticky, write 1 to clear)
    * - ``0x1C``
      - ``EVENT_INFO``
-     - RO, W clears (1.2)
+     - RO, W clears
      - ``0x00000000``
      - bits 6:0 number of the last accepted event, bits 31:16 ``IGNORED_STARTS``
    * - ``0x20``
      - ``HIT_DROPS``
-     - RO, W clears (1.2)
+     - RO, W clears
      - ``0x00000000``
      - bits 15:0 dropped crossings
 
@@ -371,7 +376,8 @@ SLVERR and changes nothing. While the core is in reset every register write answ
 SLVERR and changes nothing. The counters ``IGNORED_STARTS`` and ``HIT_DROPS``
 saturate at ``0xFFFF``. When the core sets the interval error in the same cycle in
 which a write clears it, the bit stays set. ``EVENT_INFO`` reads zero until the
-first event.
+first event. A read returns ``STATUS``, ``EVENT_INFO`` and ``HIT_DROPS`` as they stand
+after e1.
 
 The revision in ``ID`` bits 7:0 reads ``0x01`` on every layout built from the RTL.
 Each bit is driven by its own pair of tie cells (``rev_tie_hi`` and ``rev_tie_lo``
@@ -381,12 +387,8 @@ moving each changed bit's Metal1 or Metal2 connection to the other tie of its pa
 so a board can tell a metal revision of the block from its base layers. Software
 compares bits 31:8 to identify the block and reads bits 7:0 as the revision.
 
-In release 1.1 the counters clear only at ``rst_n``, and a write to ``EVENT_INFO`` or
-``HIT_DROPS`` answers SLVERR and changes nothing. Release 1.2 lets software clear them
-between acquisition runs, as described next.
-
-Counter clears (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counter clears
+~~~~~~~~~~~~~~
 
 A write to ``EVENT_INFO`` whose ``wstrb`` selects byte 2 or 3 clears
 ``IGNORED_STARTS`` and answers OKAY. The event number in bits 6:0 is not changed. A
@@ -394,10 +396,8 @@ write to ``HIT_DROPS`` whose ``wstrb`` selects byte 0 or 1 clears the drop count
 answers OKAY. The written data is ignored. A write to either register that selects
 no byte of its counter answers OKAY and changes nothing.
 
-The clear is taken in the core on two ``clk`` edges. Let A0 be the ``aclk`` edge at
-which the write's address and data are taken and A1 the next ``aclk`` edge, at which
-``bvalid`` rises. The core sees the clear on e1, the ``clk`` edge one ``clk`` period
-after A0, and on e2, which is A1. The clear wins on both edges whatever the
+The clear is taken in the core on two ``clk`` edges of the clearing write: e1, and
+e2, the next ``clk`` edge, which is A1. The clear wins on both edges whatever the
 counter's value, so the counter holds 0 after e2, also from ``0xFFFF``.
 
 An ignored start is an ``evt_start`` that is high at a ``clk`` edge while the block
@@ -423,23 +423,22 @@ of crossings dropped after the write was taken. The drop count keeps saturating 
 ``0xFFFF``.
 
 The interval error's clear (``STATUS`` bit 8) is held in the front end for the
-``aclk`` period after the write's response is presented. From release 1.2 it acts on
-the first ``clk`` edge of that period only. With B1 the ``aclk`` edge at which
-``bvalid`` of the clearing write rises, an interval error set at B1 or earlier is
-cleared, and one set one ``clk`` period after B1 or later stays set. Release 1.1
-also cleared the bit on the next ``aclk`` edge, so an error set one ``clk`` period
-after B1 was lost.
+``aclk`` period after the write's response is presented, and acts on the first
+``clk`` edge of that period only. With B1 the ``aclk`` edge at which ``bvalid`` of
+the clearing write rises, an interval error set at B1 or earlier is cleared, and one
+set one ``clk`` period after B1 or later stays set. An interval error is set on the
+fourth ``clk`` edge after the edge that takes the set closing the interval.
 
 Table access
 ~~~~~~~~~~~~
 
 A table word is read and written in 32-bit halves. The write applies the byte lanes
 that ``wstrb`` selects and leaves the rest of the 64-bit word unchanged. A table
-access passes to the core on a timed path and is decided in the cycle that launches
-its SRAM access. If the event owns the table port in that cycle, the access answers
-SLVERR and has no effect. The event owns the table port from the cycle in which
-``evt_start`` is accepted at the port until the table read of set 1,023 has been
-launched, so an access that meets the event's first read also ends with SLVERR.
+access passes to the core on a timed path and is decided in the ``clk`` cycle that
+begins at A1. If the event owns the table port in that cycle, the access answers
+SLVERR and has no effect. The event owns the table port from the cycle in
+which ``evt_start`` is accepted through the cycle in which set 1,023 is at the ports,
+so an access that meets the event's first read also ends with SLVERR.
 Table access while the buffer drains, or between events, is allowed.
 
 Resets
@@ -463,11 +462,11 @@ clock that samples the reset port low at the latest. ``rst_n`` must stay low for
      - Core side (``clk``)
      - AXI side (``aclk``)
    * - ``rst_n`` alone
-     - Event, drain and hit path cleared. Both streams hold ``tvalid`` low from the edge that asserts the reset until it is released. A drain cut by the reset ends without ``tlast``. Counters, event number and shadow configuration cleared. Tables and event buffer keep their contents, except a table write in flight, which may be lost.
+     - Event, drain and hit path cleared. Both streams hold ``tvalid`` low from the edge that asserts the reset until it is released. A drain cut by the reset ends without ``tlast``. Counters, event number, interval error and shadow configuration cleared. Tables and event buffer keep their contents. A table write in flight is either written and answered OKAY, or answered SLVERR with no effect.
      - Registers keep their values. No new transfer is taken. A transfer whose response is not yet presented ends with SLVERR and no effect. A response already presented holds.
    * - ``aresetn`` alone
      - A table request is ignored while the AXI side is in reset. An access already launched completes in the SRAM and its response is dropped. The event goes on.
-     - Registers return to their reset values. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
+     - The configuration registers return to their reset values. ``STATUS``, ``EVENT_INFO`` and ``HIT_DROPS``, which the core holds, keep their values. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
    * - both
      - As for ``rst_n``
      - As for ``aresetn``

@@ -170,9 +170,6 @@ sign-off report within 0.05 ns.
 `doc/integration.rst` gives what a chip needs to place, connect, time, feed and
 fill the block, with the run of each figure.
 
-`doc/integration.rst` gives what a chip needs to place, connect, time, feed and
-fill the block, with the run of each figure.
-
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -183,9 +180,10 @@ It runs the model's self-test, `signoff run signoff/wfc.toml --only
 lock,design,bench,coverage,mutants`, the testbench's negative check, the operand
 isolation checks with their two mutants (`tests/isolation_fails.sh`), the
 four-state simulation, the nine unit benches (`tests/unit/run_all.sh`), the flow
-through placement, `signoff run --early` on the placed database, the floorplan,
-tie-cell, spare-cell, constraint and supply checks with their negative cases, and
-the views check's negative cases (17 steps, about 15 minutes with an empty HOME on this machine).
+through placement (with its constraint and supply checks), `signoff run --early`
+on the placed database, the floorplan, tie-cell and spare-cell checks with their
+negative cases, and the negative cases of the constraint and views checks (17
+steps, about 15 minutes with an empty HOME on this machine).
 
 Stages: `make synth`, `floorplan`, `pdn`, `place` (with the spare grid and
 clusters), `cts`, `grt`, `route`, `eco` (rounds of repair on the sign-off
