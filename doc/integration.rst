@@ -359,7 +359,7 @@ reset acts only while its clock runs.
    * - Reset alone
      - Effect seen by the chip
    * - ``rst_n``
-     - Both streams hold ``tvalid`` low, and a waveform drain cut by the reset ends without ``tlast``. The event, counters, event number and interval error are cleared, the tables and event buffer keep their contents. The AXI4-Lite side keeps its registers and answers a transfer in flight with SLVERR.
+     - Both streams hold ``tvalid`` low, and a waveform drain cut by the reset ends without ``tlast``. The event, counters, event number and interval error are cleared, the tables and event buffer keep their contents. The AXI4-Lite side keeps its registers and answers a transfer in flight with SLVERR, except a table access that the core has already carried out, which answers OKAY.
    * - ``aresetn``
      - The AXI4-Lite handshake outputs are low. The configuration registers return to their reset values. ``STATUS``, ``EVENT_INFO`` and ``HIT_DROPS``, which the core holds, keep their values. An event in progress goes on.
 

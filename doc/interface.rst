@@ -286,8 +286,8 @@ written data. No new transfer is taken while a response waits for its handshake.
 Responses hold while ``bvalid`` or ``rvalid`` is high.
 
 A0 is the ``aclk`` edge at which a transfer's address, and for a write its data, is
-taken. A1 is the next ``aclk`` edge, at which ``bvalid`` or ``rvalid`` rises. e1 is the
-``clk`` edge one ``clk`` period after A0.
+taken. A1 is the next ``aclk`` edge. The response of a register access rises at A1, and
+that of a table access at A1 or later. e1 is the ``clk`` edge one ``clk`` period after A0.
 
 Address map
 ~~~~~~~~~~~
@@ -463,7 +463,7 @@ clock that samples the reset port low at the latest. ``rst_n`` must stay low for
      - AXI side (``aclk``)
    * - ``rst_n`` alone
      - Event, drain and hit path cleared. Both streams hold ``tvalid`` low from the edge that asserts the reset until it is released. A drain cut by the reset ends without ``tlast``. Counters, event number, interval error and shadow configuration cleared. Tables and event buffer keep their contents. A table write in flight is either written and answered OKAY, or answered SLVERR with no effect.
-     - Registers keep their values. No new transfer is taken. A transfer whose response is not yet presented ends with SLVERR and no effect. A response already presented holds.
+     - Registers keep their values. No new transfer is taken. A transfer whose response is not yet presented ends with SLVERR and no effect, except a table access that the core has already carried out, which answers OKAY. A response already presented holds.
    * - ``aresetn`` alone
      - A table request is ignored while the AXI side is in reset. An access already launched completes in the SRAM and its response is dropped. The event goes on.
      - The configuration registers return to their reset values. ``STATUS``, ``EVENT_INFO`` and ``HIT_DROPS``, which the core holds, keep their values. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
