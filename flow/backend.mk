@@ -27,7 +27,11 @@ export GRT_SETUP_MARGIN := 0.1
 # to 0.098 ns better than sign-off with one Liberty on both sides (make
 # correlation), so a path repaired at global route keeps 0.1 ns.
 export GRT_HOLD_MARGIN := 0.1
-GRT_SETTINGS := RCX_RULES GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN HOLD_MARGIN
+# A macro pin's diode is legalized on the nearest free site outside the
+# 40 um halo; one within this reach (um, Manhattan, centre to pin) counts as
+# beside it (flow/macro_diodes.tcl).
+export MACRO_DIODE_REACH := 60
+GRT_SETTINGS := RCX_RULES GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN HOLD_MARGIN MACRO_DIODE_REACH
 
 # DETAILED ROUTE
 export DRT_END_ITERATION := 64
@@ -75,7 +79,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_cts.log flow/cts.tcl
 
 # GLOBAL ROUTE
-$(STAMPS)/grt: $(BUILD)/5_cts.odb $(SDC_FILES) flow/grt.tcl $(COMMON) FORCE
+$(STAMPS)/grt: $(BUILD)/5_cts.odb $(SDC_FILES) flow/grt.tcl flow/macro_diodes.tcl $(COMMON) FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(GRT_SETTINGS))
 
 $(BUILD)/5_grt.odb: $(STAMPS)/grt
@@ -157,6 +161,36 @@ check_top_metal_fails: $(BUILD)/5_route.odb
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/tests/top_metal_bad_gds.log \
 	  | diff tests/cases/top_metal_bad/expected_failures_gds.txt -
 	@echo "check_top_metal failed as expected on tests/cases/top_metal_bad"
+
+# STRICT ANTENNA CHECK
+# The final GDS, with the metal and gates inside the SRAMs, against a stricter
+# copy of the kit's antenna deck made at run time (flow/check_antenna_gds.py).
+# It takes over half an hour.
+ANTENNA_GDS_THREADS ?= 4
+.PHONY: check_antenna_gds antenna_gds check_antenna_gds_fails
+check_antenna_gds: $(BUILD)/6_final.gds
+	$(MAKE) --no-print-directory antenna_gds
+
+# The check alone, on the GDS as it stands. make signoff runs it beside other
+# make steps, whose stamp updates it would race.
+antenna_gds:
+	$(PYTHON) flow/check_antenna_gds.py $(BUILD)/6_final.gds --top $(DESIGN) --out $(BUILD)/antenna_gds \
+	  --threads $(ANTENNA_GDS_THREADS) >$(REPORTS)/6_antenna_gds.txt 2>&1; status=$$?; \
+	  cat $(REPORTS)/6_antenna_gds.txt; exit $$status
+
+# Four gates on Metal2 plates: the check must fail on the two that break the
+# ratio, one of them with a diode that joins only on Metal3, and list the one
+# within the allowance as standing. No build is needed.
+check_antenna_gds_fails:
+	@mkdir -p build/tests/antenna_bad
+	$(PYTHON) tests/cases/antenna_bad/make_bad.py build/tests/antenna_bad/antenna_bad.gds
+	! $(PYTHON) flow/check_antenna_gds.py build/tests/antenna_bad/antenna_bad.gds --top antenna_bad \
+	  --out build/tests/antenna_bad/run --threads 2 >build/tests/antenna_bad/check.log 2>&1
+	sed -n 's/^\(FAIL\|STANDS\) \([A-Za-z_]*\) .*/\1 \2/p' build/tests/antenna_bad/check.log \
+	  | diff tests/cases/antenna_bad/expected_verdicts.txt -
+	grep -q '^check_antenna_gds: FAIL 3 gates reported, 2 failing, 1 above 200 and at most 220 standing$$' \
+	  build/tests/antenna_bad/check.log
+	@echo "check_antenna_gds failed as expected on tests/cases/antenna_bad"
 
 # CLOCK SEGMENTS
 # Insertion by segment in both modes at the slow and fast corners, and idle

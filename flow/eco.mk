@@ -19,7 +19,8 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_MACRO_OUT_BUFFER := sg13g2_buf_4
 export ECO_MACRO_IN_SLEW := 0.45
-ECO_SETTINGS := ECO_MACRO_OUT_BUFFER ECO_MACRO_IN_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN DRT_END_ITERATION DRT_ANTENNA_ROUNDS
+ECO_SETTINGS := ECO_MACRO_OUT_BUFFER ECO_MACRO_IN_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN DRT_END_ITERATION DRT_ANTENNA_ROUNDS \
+  MACRO_DIODE_REACH
 
 .PHONY: eco
 eco: $(BUILD)/5_eco.odb
@@ -43,7 +44,7 @@ $(BUILD)/eco_parasitics_$(1)/parasitics/slow_1p08V_125C.spef: $(STAMPS)/eco_para
 	  || { tail $(LOGS)/5_4_eco_parasitics_$(1).log; exit 1; }
 
 $(STAMPS)/eco_$(1): $(BUILD)/$(call eco_input,$(1)).odb $(BUILD)/eco_parasitics_$(1)/parasitics/slow_1p08V_125C.spef \
-  $(SDC_FILES) flow/eco.tcl $(COMMON) FORCE
+  $(SDC_FILES) flow/eco.tcl flow/macro_diodes.tcl $(COMMON) FORCE
 	$$(call stamp,$(PLATFORM_SETTINGS) $(ECO_SETTINGS))
 
 $(BUILD)/$(call eco_output,$(1)).odb: $(STAMPS)/eco_$(1)

@@ -128,6 +128,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
+
+# MACRO PIN DIODES
+# After the last repair of the round, a diode beside each macro input whose
+# net the buffers above changed, and beside each gate on a macro output: in
+# the first round, the buffers at the SRAM outputs (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+insert_macro_diodes eco$::env(ECO_ROUND) $::env(MACRO_DIODE_REACH) {input driven}
 eco_figures $channel "repaired, changed nets estimated"
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $reports/$::env(ECO_OUTPUT)_paths.txt
@@ -163,6 +170,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_placement -verbose
 global_connect
+report_macro_diodes $reports/$::env(ECO_OUTPUT)_macro_diodes.txt $::env(MACRO_DIODE_REACH) {input driven}
 
 # REROUTE
 # Only the nets on new and resized cells lose their wires. A buffer placed on a

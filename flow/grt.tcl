@@ -30,7 +30,16 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp -max
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
+
+# MACRO PIN DIODES
+# After the last repair of this stage, so that no buffer comes between a diode
+# and its macro pin; the ECO stage adds them for the pins that its buffers
+# take over, and for the gates on the macro outputs (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+insert_macro_diodes grt $::env(MACRO_DIODE_REACH) input
+global_connect
 detailed_placement
+report_macro_diodes $reports/5_grt_macro_diodes.txt $::env(MACRO_DIODE_REACH) input
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 set channel [open $timing a]

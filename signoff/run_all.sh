@@ -42,6 +42,12 @@ signoff_start=$SECONDS
 signoff run signoff/wfc.toml --record -j "$SIGNOFF_CORES" --out build/signoff/wfc >"$LOGS/signoff.log" 2>&1 &
 signoff_pid=$!
 
+# The strict antenna check of the GDS takes over half an hour, so it runs
+# beside the sign-off command too, on the GDS as built above.
+antenna_start=$SECONDS
+make antenna_gds >"$LOGS/antenna_gds.log" 2>&1 &
+antenna_pid=$!
+
 # VIEWS AND OWN CHECKS OF THE FINAL LAYOUT
 # The views' SPEF is the sign-off command's extraction, made in a folder of its
 # own; the clock tree, power and segment checks time the layout on it.
@@ -62,6 +68,7 @@ step clock_segments make clock_segments
 step check_fails make check_fails CHECK_DB="$FINAL_DB" CHECK_SPEF=build/wfc/views/wfc_typ.spef
 step clock_tree_fails make check_clock_tree_fails
 step top_metal_fails make check_top_metal_fails
+step antenna_gds_fails make check_antenna_gds_fails
 
 # ABSTRACT
 # The LEF must equal release 1.2's (R16) byte for byte.
@@ -75,6 +82,9 @@ wait "$signoff_pid"
 result signoff $? $((SECONDS - signoff_start))
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff.log" | sed 's/^/      /'
 step check_views make check_views
+wait "$antenna_pid"
+result antenna_gds $? $((SECONDS - antenna_start))
+grep '^check_antenna_gds: ' "$LOGS/antenna_gds.log" | tail -1 | sed 's/^/      /'
 
 echo "signoff_all: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
