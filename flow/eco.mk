@@ -5,7 +5,10 @@
 # capacitance, setup and hold against those parasitics, and reroutes the nets
 # that the repair touched. The first round also buffers the SRAM outputs, and
 # every round the SRAM inputs whose slew comes near the macro's limit.
-export ECO_ROUNDS := 2
+# With the SRAM pin diodes, the second round's repair read +0.391 ns on its
+# estimated nets and sign-off +0.249 ns once they were routed (R22), so a third
+# round repairs on their extracted wires.
+export ECO_ROUNDS := 3
 # The ECO repairs setup to above the 0.3 ns that the release keeps at sign-off.
 # With 0.05 ns, R11 ended at 0.198 ns; the same two rounds with 0.35 ns on R11's
 # routed database read 0.374 ns at sign-off.

@@ -2,7 +2,7 @@
 # Both read the databases as they stand and rebuild nothing, so they can also
 # be pointed at another build (BUILD=... REPORTS=...). A missing database or
 # sign-off SPEF stops them.
-AREA_STAGES ?= 2_floorplan 3_pdn 4_place 5_cts 5_grt 5_route 5_eco_1 5_eco 6_final
+AREA_STAGES ?= 2_floorplan 3_pdn 4_place 5_cts 5_grt 5_route $(foreach round,$(shell seq 1 $$(($(ECO_ROUNDS) - 1))),5_eco_$(round)) 5_eco 6_final
 CORRELATION_SPEF ?= $(BUILD)/eco_parasitics_1/parasitics/slow_1p08V_125C.spef
 
 .PHONY: area_report correlation setup_correlation hold_correlation hold_buffers
