@@ -121,7 +121,13 @@ puts "eco: $cap_buffers outputs over their capacitance limit buffered"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -max_utilization 90
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_passes 100
+
+# In the third round rebuffering stopped on a net that the second round had
+# rerouted (RSZ-0074, a global route reaching 1 of its 6 pins), so rounds after
+# the second resize and swap only.
+set setup_args [list -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_passes 100]
+if {$::env(ECO_ROUND) > 2} { lappend setup_args -skip_buffering }
+repair_timing -setup {*}$setup_args
 
 # As after the tree, scan_en is lifted for hold, so that chain hops that only
 # the shift mode times are repaired too.
