@@ -45,6 +45,7 @@ step check_spares make check_spares
 step check_spares_fails make check_spares_fails
 step check_constraints_fail make check_constraints_fail
 step check_views_fails make check_views_fails
+step check_antenna_gds_fails make check_antenna_gds_fails
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
