@@ -9,22 +9,21 @@ the north. The ports and registers are specified in the interface note, and the
 floorplan and clocking in the plan. These notes give what the chip needs to place,
 connect, time and fill the block.
 
-Measured figures are those of release 2.0, which the README names, and each names
-its run. R20, the release run, is ``make signoff`` of commit 90498b7 from a clean
-checkout and an empty build folder (``runs/10_release_2_0.rst``). R21, a rebuild of
-release 2.0, is ``make signoff`` of commit adee35a from a clean checkout and an
-empty build folder (``runs/11_rebuild_2_0.rst``). Its 18 recorded sign-off figures,
-its clock tree check, scan chains and power runs read the same as R20's; the
-port-register spreads, the split of the two-lane power, the metal densities and the
-LVS port count, which R20's record does not hold, are R21's. In each run the final
+Measured figures are those of release 2.0.1, and each names its run. R23, the run
+that built release 2.0.1, is ``make signoff`` of commit 7ee16c9 in a clean checkout,
+on a build folder that R22 (``make signoff`` of 0f0b880 from a clean checkout and
+an empty build folder) had filled through routing. From there R23 reran the ECO
+stage and everything after it (``runs/12_macro_pin_diodes.rst``). In R23 the final
 layout is ``build/wfc/6_final.odb`` and ``6_final.gds``, the views are in
 ``build/wfc/views/``, and the sign-off report is ``build/signoff/wfc/report.json``.
 Every measured figure stands once, in one of the tables below, so that a later run
 replaces it there. Limits that come from the specification carry no run.
 
-The block's LEF equals that of the earlier releases byte for byte (R20's own
-check ``lef_equal``); the layout inside, the clock tree and every measured figure
-are release 2.0's.
+The block's LEF equals that of the earlier releases byte for byte (R23's own
+check ``lef_equal``). Release 2.0.1 keeps release 2.0's RTL, constraints, outline
+and pins, and the same flow, with a third ECO round, laid it out anew with antenna
+diodes at the SRAM pins (see Views). The layout inside, the clock tree and every
+measured figure are therefore release 2.0.1's.
 
 Views
 -----
@@ -50,6 +49,16 @@ database:
    * - Constraints
      - ``wfc_func.sdc``, ``wfc_shift.sdc``
 
+Each functional SRAM input and each gate on an SRAM output has an antenna diode
+(``sg13g2_antennanp``) of its own. For 1,322 of these 1,346 pins the diode sits
+beside the pin, within 60 um. For 24 inputs of T0, T1, T3 and W it lies further
+away (R23, ``build/wfc/reports/5_eco_macro_diodes.txt`` and ``6_final.def``). A
+stricter copy of the kit's antenna deck (``make check_antenna_gds``) found no
+ratio over 220 on R23's GDS. Four gates between 200 and 201.3 stand: two gates of
+the scan flop ``u_core/g_lane[1].s0_code[13]`` at 201.3 from Metal3, and two of
+the clock pad buffer ``clock_pad_149`` (net ``clock_tree_2496_net``) at 200.5 from
+Metal4 (``build/wfc/reports/6_antenna_gds.txt``).
+
 The SPEF files are the sign-off command's own extraction of the final layout, so
 the models carry the wires that sign-off times. The slow and fast files scale the
 capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``) and use ``|`` as the
@@ -62,7 +71,7 @@ models carry no clock uncertainty, derate or port driver: their clock edge is at
 block's clock port, and the chip adds its own drivers, derate and uncertainty.
 Their clock-to-output delay is the late arrival only, so a chip hold check at the
 outputs reads optimistic at the fast corner (by how much was not measured on
-release 2.0's views). The SDC files source nothing and name no build path.
+release 2.0.1's views). The SDC files source nothing and name no build path.
 
 Beside each model, ``wfc_CORNER_ports.tsv`` lists every port's worst setup and
 hold slack with the SDC's drivers, as the sign-off command times them, with the
@@ -79,10 +88,10 @@ hold path at the fast corner ends at a register whose worst path starts at
 another register. It also checks the LEF's layers and the SDC files, and fails on
 models and tables of another database (``tests/cases/views_other_db`` and
 ``views_other_db_table``).
-On R20's views it passes at every corner: 730 port figures each, held against
-855 (slow), 862 (typical) and 848 (fast) port paths of R20's sign-off
-report; on R21's views it passes on the same counts, the closest
-0.029 ns inside its limit (``s_axil_awaddr[9]`` setup, slow).
+On R23's views it passes at every corner: 730 port figures each, held against
+857 (slow), 850 (typical) and 846 (fast) port paths of R23's sign-off
+report, the closest 0.030 ns inside its limit (``m_axis_wave_tdata[35]`` output
+setup, slow).
 
 Pins
 ----
@@ -90,7 +99,7 @@ Pins
 Signal pins are 0.2 x 0.8 um and end on the die edge. The west and east pins lie in
 the middle band between the macro rows, the north pins in the channel between T0
 and T1, and the south pins in the channel between T2 and T3. Positions are the pin
-centres along the edge, measured from the die's south-west corner, in R20's LEF.
+centres along the edge, measured from the die's south-west corner, in R23's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +170,7 @@ centres along the edge, measured from the die's south-west corner, in R20's LEF.
      - 76 straps
      - see Power
 
-The block's 379 ports are these 377 signal pins and the two supplies (R21's LVS
+The block's 379 ports are these 377 signal pins and the two supplies (R23's LVS
 compared 379 ports). The AXI4-Lite port has no ``awprot`` or ``arprot``.
 
 Port budgets
@@ -263,25 +272,25 @@ figure to balance against. The two are not the same measure.
    * - ``core_clk``
      - slow
      - 8,867
-     - 2.073
-     - 2.569
-     - 0.496
-     - 2.280 (372 registers)
-     - 0.204
+     - 2.099
+     - 2.598
+     - 0.500
+     - 2.305 (372 registers)
+     - 0.221
    * - ``axil_clk``
      - slow
      - 173
-     - 2.336
-     - 2.579
-     - 0.243
-     - 2.378 (89 registers)
-     - 0.154
+     - 2.331
+     - 2.566
+     - 0.235
+     - 2.374 (89 registers)
+     - 0.153
    * - both
      - slow
      - 9,040
-     - 2.073
-     - 2.579
-     - 0.506
+     - 2.099
+     - 2.598
+     - 0.500
      -
      -
    * - ``core_clk``
@@ -290,49 +299,48 @@ figure to balance against. The two are not the same measure.
      -
      -
      -
-     - 1.483
-     - 0.155
+     - 1.498
+     - 0.164
    * - ``axil_clk``
      - typical
      - not measured
      -
      -
      -
-     - 1.474
-     - 0.099
+     - 1.475
+     - 0.097
    * - ``core_clk``
      - fast
      - 8,867
-     - 0.925
-     - 1.209
-     - 0.283
-     - 1.029
-     - 0.129
+     - 0.941
+     - 1.222
+     - 0.281
+     - 1.039
+     - 0.133
    * - ``axil_clk``
      - fast
      - 173
-     - 0.957
+     - 0.962
      - 1.062
-     - 0.105
-     - 0.976
-     - 0.065
+     - 0.100
+     - 0.980
+     - 0.063
    * - both
      - fast
      - 9,040
-     - 0.925
-     - 1.209
-     - 0.283
+     - 0.941
+     - 1.222
+     - 0.281
      -
      -
 
-Sources: sinks, earliest, latest and skew are R20's clock tree check
+Sources: sinks, earliest, latest and skew are R23's clock tree check
 (``flow/check_clock_tree.tcl`` on ``6_final.odb``, functional mode), which reads the
 views' ``wfc_slow.spef`` and ``wfc_fast.spef``, the sign-off command's extraction of
 the final layout at each corner. The shift mode reads the same figures on
 ``scan_clk``. The 81 spare flops have their clock pins tied low and are no sinks. The means at the port
-registers are R20's sign-off (``clocks`` check, ``clock_arrival_*`` figures); the
-spreads are R21's, from the same check (``port_skew`` items), whose means equal
-R20's.
+registers are R23's sign-off (``clocks`` check, ``clock_arrival_*`` figures), and the
+spreads are from the same check (``port_skew`` items).
 
 Resets
 ------
@@ -391,8 +399,8 @@ leaves its clock tree. The tester shifts at 25 MHz with the same scan clock on
      - ``clk``
      - 1,265 each
 
-Source: R20's shift simulation through every chain on the final netlist
-(``make checks``, ``scan_shift``), which traced these lengths and all 9,026 scan
+Source: R23's shift simulation through every chain on the final netlist
+(``make signoff``, ``scan_shift``), which traced these lengths and all 9,026 scan
 flops. The 81 spare flops are on no chain. A full load takes 1,265 shift cycles.
 
 .. list-table::
@@ -441,7 +449,7 @@ changed, and the IR analysis is run again.
 Every TopMetal2 line over the block belongs to the chip: straps, rings and any wire.
 Where one of two lines is wider than 5 um and they run side by side for over 50 um,
 they must be at least 5 um apart (the kit's TM2.bR). The grid above leaves 65 um
-between its straps. The block draws nothing on TopMetal2 or TopVia2 (R20,
+between its straps. The block draws nothing on TopMetal2 or TopVia2 (R23,
 ``flow/check_top_metal.py`` on the database and the GDS).
 
 The specification allows a static drop of 3% per rail, and the drops of the block and
@@ -457,15 +465,15 @@ grid, TopVia2 and the package, as the table shows.
      - Share of 3%
      - Left to the chip
    * - VDD
-     - 0.91 mV (0.076%)
-     - 2.5%
-     - 2.924% (35.1 mV at 1.2 V)
+     - 0.94 mV (0.078%)
+     - 2.6%
+     - 2.922% (35.1 mV at 1.2 V)
    * - VSS
-     - 1.26 mV (0.105%)
-     - 3.5%
-     - 2.895% (34.7 mV at 1.2 V)
+     - 1.28 mV (0.107%)
+     - 3.6%
+     - 2.893% (34.7 mV at 1.2 V)
 
-Source: R20's sign-off (``ir`` check), static, with ideal supplies at the 894
+Source: R23's sign-off (``ir`` check), static, with ideal supplies at the 894
 crossings.
 
 The three power figures are for the chip's supply planning. The macros column is the
@@ -483,31 +491,30 @@ energy instead.
      - Macros (mW)
      - Total, SRAM accesses counted (mW)
    * - full load (``workload``)
-     - 48.446
-     - 35.754
-     - 11.843
+     - 48.473
+     - 35.781
+     - 11.856
      - 12.693
-     - 63.477
+     - 63.504
    * - idle
-     - 2.198
-     - 2.193
-     - 1.957
+     - 2.213
+     - 2.208
+     - 1.972
      - 0.005
-     - 2.198
+     - 2.213
    * - two lanes (``twolane``)
-     - 17.748
-     - 15.011
-     - 6.172
+     - 17.765
+     - 15.027
+     - 6.183
      - 2.738
-     - 23.185
+     - 23.201
 
-Source: R20's ``make power_runs`` on the final netlist at the typical corner (1.2 V,
-25 C), with the views' typical SPEF and each run's gate-level activity; the split of
-the two-lane run into standard cells, clock and macros is R21's, whose totals equal
-R20's. That SPEF is the sign-off command's own extraction of the final layout. Every
-figure that includes the SRAMs rests on their typical-only abstract Liberty views
-and is an estimate. The spare cells add their leakage only. On the same workload
-window R20's sign-off reads 48.2 mW (``power`` check).
+Source: R23's ``make power_runs`` on the final netlist at the typical corner (1.2 V,
+25 C), with the views' typical SPEF and each run's gate-level activity. That SPEF is
+the sign-off command's own extraction of the final layout. Every figure that
+includes the SRAMs rests on their typical-only abstract Liberty views and is an
+estimate. The spare cells add their leakage only. On the same workload
+window R23's sign-off reads 48.3 mW (``power`` check).
 
 Fill and density
 ----------------
@@ -526,7 +533,7 @@ On its own the block is below the global minimum on every layer and below the wi
 minimum on Metal1 to Metal5, so fill over it is required, not optional. The western
 middle band, where the lanes sit between the macro rows, is the sparsest window on
 most layers. Fill adds coupling capacitance that the views' SPEF and Liberty do not
-contain, and the block's slow-corner setup slack is +0.353 ns (R20's sign-off), so the
+contain, and the block's slow-corner setup slack is +0.289 ns (R23's sign-off), so the
 chip must time the block with its fill extracted.
 
 .. list-table::
@@ -539,43 +546,43 @@ chip must time the block with its fill extracted.
      - Densest 800 um window
      - Sparsest window at (um)
    * - Metal1
-     - 1.338
+     - 1.3417
      - 26.7%
-     - 20.2%
+     - 20.3%
      - 30.0%
      - x 0 to 800, y 400 to 1,200
    * - Metal2
-     - 0.872
-     - 17.4%
-     - 5.7%
-     - 20.2%
+     - 0.8769
+     - 17.5%
+     - 5.8%
+     - 20.4%
      - x 0 to 800, y 400 to 1,200
    * - Metal3
-     - 1.051
+     - 1.0516
      - 20.9%
-     - 8.7%
-     - 25.0%
+     - 8.8%
+     - 24.9%
      - x 0 to 800, y 400 to 1,200
    * - Metal4
-     - 0.970
+     - 0.9702
      - 19.3%
-     - 4.6%
+     - 4.7%
      - 24.1%
      - x 1,200 to 2,000, y 400 to 1,200
    * - Metal5
-     - 0.472
+     - 0.4725
      - 9.4%
-     - 3.8%
-     - 12.7%
+     - 3.9%
+     - 12.6%
      - x 0 to 800, y 400 to 1,200
    * - TopMetal1
-     - 0.680
-     - 13.5%
+     - 0.6713
+     - 13.4%
      - 13.1%
-     - 15.3%
+     - 14.4%
      - x 1,600 to 2,400, y 977 to 1,777
 
-Source: ``make metal_density`` on R21's ``6_final.gds``, which holds the standard
+Source: ``make metal_density`` on R23's ``6_final.gds``, which holds the standard
 cells' and the SRAMs' own layouts. Each layer is its drawing, filler and slit
 datatypes combined as in the kit's density deck, over the die of 5.022 mm2. The 28
 windows step by 400 um from the south-west corner, with a last row and column on the

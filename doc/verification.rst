@@ -190,6 +190,18 @@ four-state simulation, the isolation mutants and the placement-stage checks
 with their bad inputs (``check_spares_fails``, ``check_ties_fails``,
 ``check_constraints_fail``).
 
+Release 2.0.1 (commit 7ee16c9) was judged by R23, ``make signoff`` of that
+commit on a build folder that R22 (``make signoff`` of 0f0b880 from a clean
+checkout and an empty build folder) had filled through routing, from which R23
+reran the ECO stage and all that follows (``runs/12_macro_pin_diodes.rst``).
+R23 missed the release's setup bar by 0.011 ns (+0.289 ns), which stands in
+``signoff/pending``. It ran what R20 ran, except ``--release``, and the strict antenna
+check of the final GDS (``make check_antenna_gds``) with its bad input
+(``check_antenna_gds_fails``). The sign-off command's antenna check reads each
+SRAM through its LEF only, so it sees neither the metal and gates behind an
+SRAM pin nor where the SRAM's own driver joins its output. The strict check
+reads them in the GDS and stands in for the sign-off command on those nets.
+
 What did not run on R9 or R13: ``tests/xprop``, the isolation mutants and the
 views' negative cases run in CI (``make ci``), on the same RTL and scripts, not as
 part of the release run. The unit benches ran in neither. R16 ran none of

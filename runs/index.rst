@@ -215,3 +215,30 @@ before the clock tree.
      - no marker (KLayout DRC); antenna clean
      - 1.190 (63,229 cells)
      - ``11_rebuild_2_0.rst``
+   * - R22a: ``make gds`` of ``61b62c3`` (release 2.0's flow) from the same clock tree database as R22, and the strict antenna check of its GDS
+     - GDS; strict antenna check FAIL (4 gates inside SRAM T0, ratios 253.0 and 234.6 on Metal3)
+     - +0.375 (ECO estimate)
+     - 
+     - +0.100 (ECO estimate)
+     - 0
+     - strict antenna check: 4 gates over 220
+     - (63,229 cells)
+     - ``12_macro_pin_diodes.rst``
+   * - R22: ``make signoff`` of ``0f0b880`` (SRAM pin diodes, strict antenna check) from a clean checkout and an empty build folder
+     - ``make signoff``: 20 of 20 steps, SIGNOFF PASS (29 checks, record written); setup short of the release's +0.3 ns bar
+     - +0.249 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean; strict antenna check: 0 over 220, 4 standing
+     - 1.204 (65,318 cells)
+     - ``12_macro_pin_diodes.rst``
+   * - R23: release 2.0.1; ``make signoff`` of ``7ee16c9`` (third ECO round) on R22's build through routing
+     - ``make signoff``: 20 of 20 steps, SIGNOFF PASS (29 checks, record written); setup 0.011 ns short of the release's +0.3 ns bar (pending)
+     - +0.289 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off)
+     - 0
+     - no marker (KLayout DRC); antenna clean; strict antenna check: 0 over 220, 4 standing
+     - 1.204 (65,342 cells)
+     - ``12_macro_pin_diodes.rst``

@@ -4,19 +4,19 @@ wfc,bench_latency_cycles,12
 wfc,bench_power_from_ns,924983
 wfc,bench_power_to_ns,1.01486e+06
 wfc,bench_throughput_permille,1000
-wfc,cell_area_um2,1.19007e+06
+wfc,cell_area_um2,1.20446e+06
 wfc,core_area_um2,4.92248e+06
 wfc,die_area_um2,5.02195e+06
 wfc,excepted_endpoints,12
 wfc,exceptions,7
-wfc,hold_slack_ns,0.05935
+wfc,hold_slack_ns,0.061704
 wfc,max_delays_ns,9.708
 wfc,period_ns,9.708
-wfc,power_mw,48.2201
-wfc,setup_slack_ns,0.353221
+wfc,power_mw,48.2596
+wfc,setup_slack_ns,0.289287
 wfc,synth_cells,51410
 wfc,timed_endpoints,39136
-wfc,wire_length_um,3.78061e+06
+wfc,wire_length_um,3.80915e+06
 wfc_eco1,bench_cycles,15654
 wfc_eco1,bench_latency_cycles,12
 wfc_eco1,bench_power_from_ns,924983

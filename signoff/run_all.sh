@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: signoff/run_all.sh   (make signoff: release 2.0 from RTL to GDS, its views and sign-off, and the
+# Usage: signoff/run_all.sh   (make signoff: release 2.0.1 from RTL to GDS, its views and sign-off, and the
 # own checks on its final layout)
 # The sign-off command runs on SIGNOFF_CORES cores (default 8) beside the views
 # and the own checks, which read the same final database.
@@ -34,7 +34,7 @@ step() {
   result "$name" $? $((SECONDS - start))
 }
 
-# RELEASE 2.0
+# RELEASE 2.0.1
 step gds make gds
 
 # Sign-off in the background; --record writes its rows of runs/signoff.csv.
